@@ -823,4 +823,16 @@ module usmac_builder
   assert property (@(posedge clk) disable iff (!rst_n) !(free_valid && walk_busy))
     else $error("builder %0d: free of cell %0d offered while the walk is busy", CHANNEL, free_cell);
 
+  // Fill loop, one word per cycle
+  // Room is an empty spare register rather than burst_ready, because the spare takes the word
+  // whenever the output register is held.
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   (fill_state inside {FILL_HEADER0, FILL_HEADER1, FILL_BODY}) && !spare_valid
+                   && ((fill_state != FILL_BODY)
+                       || ((data_left != '0) ? (stage_count != '0)
+                           : (claims_done || (queue_dry && !(pad_words[5] && (grant_left[15:2] != '0))))))
+                   |-> fill_emit)
+    else $error("builder %0d: no word from the fill loop with room, %0d data bytes and %0d grant bytes left",
+                CHANNEL, data_left, grant_left);
+
 endmodule

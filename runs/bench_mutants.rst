@@ -33,11 +33,29 @@ refused after a later dispatch (collision).
        into applied, and the interface allows either outcome. In zero-delay simulation
        the asynchronous hazard itself cannot be shown.
    * - ``usmac_builder.sv:754``, builder 3's ``free_load`` ignores ``claim_valid``
-     - No sequence at the ports was found in which that free is unsafe.
+     - The term never decides the free. ``claim_valid`` rises only together with
+       ``claim_waiting`` (at dispatch and at a continuation) and falls at
+       ``claim_ready``, while ``claim_waiting`` falls at the claim response, which the
+       flow manager sends four cycles after ``claim_ready`` at the earliest. So
+       ``claim_valid`` implies ``claim_waiting`` in every reachable state, and
+       ``!claim_waiting`` already holds the free back. A scratch copy with the mutant
+       passed all twelve runs, and a counter in another copy found no cycle with
+       ``claim_valid`` high and ``claim_waiting`` low in any run.
    * - ``usmac_link_mgr.sv:253``, bit 3 of the deferred-free slot choice
-     - It needs four deferred frees waiting at once. Four stalled holders, each with a
-       reader dispatched after it, would need a circular dispatch order, so the case was
-       not built.
+     - ``deferred_load[3]`` only enters the clear of slot 3, so the mutant shows only
+       while slot 3 holds a cell. Slot 3 is taken only when slots 0 to 2 are full at a
+       shared free, so four deferred cells must wait at once. A cell stays protected only while the builder whose segment ends in it is
+       busy, a builder protects one cell at a time, and the free came from a segment
+       dispatched after that builder's. Four protected cells would need a circular
+       dispatch order, so at most three are protected at once (bonded reaches three). The
+       fourth would have to be a cell whose builder has just gone idle while its slot has
+       not yet drained. A slot drains two cycles after its protection ends plus the wait
+       for the release register, and port B never held that register for more than 3
+       cycles, in the twelve runs or under a flood of 1- to 8-byte frames. The builder
+       that went idle is the only one that can make the fourth shared free, and it needs
+       about 25 cycles for dispatch, claim, walk, fetch and free. A scratch case with
+       three stalled holders, the fourth grant queued behind the first holder and that
+       flood reached three deferred cells and no more.
 
 Not covered: the ``test_mode`` arm of the link RAM wrapper's assertion (the bench never
 drives scan), the upper halves of the frame counters (65,536 frames), and one new bypass
