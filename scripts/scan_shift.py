@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Shift a pattern through every scan chain of the placed usmac netlist."""
+"""Shift a pattern through every scan chain of a usmac database, placed or final."""
 
 import argparse
 import os
@@ -65,7 +65,8 @@ def count_flops(netlist):
         master = match.group(1)
         if master.startswith("sg13g2_sdf"):
             scan += 1
-        elif re.match(r"sg13g2_(df|dl)", master):
+        # Hold buffers (sg13g2_dlygate*) share the latches' prefix, so latches are matched as dlh and dll.
+        elif re.match(r"sg13g2_(df|dl[hl])", master):
             plain.append(f"{match.group(2)} ({master})")
     return scan, plain
 
@@ -83,11 +84,11 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
     chains = read_chains(args.chains)
 
-    # Netlist from the placed database
+    # Netlist from the database
     if args.netlist:
         netlist = Path(args.netlist)
     else:
-        netlist = work / "usmac_place.v"
+        netlist = work / f"{Path(args.database).stem}.v"
         script = work / "write_netlist.tcl"
         script.write_text(f"read_db {args.database}\nwrite_verilog {netlist}\n")
         run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", str(THREADS), str(script)],
