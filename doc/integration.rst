@@ -185,30 +185,80 @@ What the neighbours must guarantee
 Hand-off
 ========
 
-The hand-off views come from the routed database. The block has not been routed yet,
-so the make target that writes them (``make views``) is still to be written, and none of
-the views below exists yet.
+``make handoff`` builds the hand-off views from the final database of the flow
+(``6_final.odb`` and ``6_final.gds``) into ``build/handoff/``, and runs the flow first
+if the database is out of date. ``MANIFEST.txt`` in that folder lists every file with
+its source and the commit that it was built from. The block has not been routed yet, so
+none of the views exists yet.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 24 40 18 18
 
-   * - View
+   * - File
+     - Made by
+     - Corner
      - Use
-   * - routed database and GDS
-     - physical merge and chip DRC and LVS
-   * - LEF abstract
+   * - ``usmac.odb``, ``usmac.gds``
+     - copies of the final database and GDS
+     -
+     - physical merge, chip DRC and LVS
+   * - ``usmac.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``, with the supply taps as pins
+     -
      - chip floorplan and routing
-   * - Liberty timing model
-     - chip timing
-   * - gate netlist and SPEF
+   * - ``usmac.v``
+     - ``write_verilog`` without the fill cells (``sg13g2_fill_1``, ``sg13g2_fill_2``).
+       IHP has no tap cells, and the antenna cells stay in.
+     -
      - chip gate simulation and flat timing
-   * - SDC for functional and shift modes
-     - the block constraints the chip timing must honour
-   * - pin-order file
+   * - ``usmac_slow.spef``, ``usmac_fast.spef``
+     - OpenRCX with the kit's extraction rules, capacitance scaled by 1.12 and 0.88
+     - slow (max RC), fast (min RC)
+     - flat timing
+   * - ``usmac_slow.lib``, ``usmac_typ.lib``, ``usmac_fast.lib``
+     - ``write_timing_model`` in the functional mode, with propagated clocks and the
+       corner's extracted parasitics
+     - slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C
+     - chip timing
+   * - ``usmac_func.sdc``, ``usmac_shift.sdc``
+     - the block constraints of each mode, with the shared port constraints written in
+     - every corner
+     - the constraints that the chip timing must honour
+   * - ``usmac.pins``
+     - copy of the pin-order file
+     -
      - pin positions on each edge
-   * - IR report with its activity source
-     - static drop at the power-virus load from the workload run
+   * - ``ir/``
+     - the sign-off power and IR results, copied, with the workload run that gave the
+       activity
+     - typ_1p20V_25C
+     - static drop at the power-virus load
+
+Each timing view is written in an OpenROAD session of its own with only its corner's
+Liberty loaded, because a session with several corners gives every view the slow
+corner's clock-to-output delay and so hides hold misses at the chip. The models are
+written from the functional constraints without ``set_driving_cell``, since
+``write_timing_model`` would count the port driver into every arc. They include the
+block's clock insertion delay but no OCV derate. Because the functional mode holds
+``scan_en`` and ``test_mode`` at 0, the models have no arcs on those two ports.
+
+The kit's extraction rules for OpenRCX are nominal only. The slow and fast parasitics
+scale their capacitance by 1.12 and 0.88, the same scale with which sign-off extracts
+its slow and fast corners. The typical corner's model uses the nominal extraction, which
+is not handed off.
+
+Both SDC files count the port budgets from the mean register clock arrival through
+``at_mean_arrival``, which they take from the sign-off tool's ``sdc.tcl``. A chip flow
+without that file must give the same budgets against its own clock reference.
+
+The ``ir/`` folder holds the sign-off figures of the power and ir checks
+(``figures.txt``), the power of each instance (``instances.tsv``) and the voltage and
+current files of each rail. ``activity.txt`` names the bench run whose activity gave the
+power (``+test=workload``, in which all four channels fill maximum grants back to back,
+the host offers a beat every cycle and the payload is random) with the plusargs that
+sign-off runs it with. ``make handoff`` fails when sign-off has not left these results,
+or left them before the final database was last written.
 
 The SRAM views of the PDK have their fast corner at -55 C, while the standard
 cells have theirs at -40 C, so the fast corner of the block pairs the two.
