@@ -10,10 +10,16 @@ all: place
 include tb/tb.mk
 include model/model.mk
 include flow/flow.mk
+include flow/handoff.mk
+include scripts/checks.mk
 
 # Sign-off
+# The command's verdict comes first. The own checks then run whatever it said, and the target fails if any of them
+# fails. SIGNOFF OPEN still exits 0, so the pending list decides what is signed off.
 signoff: final
-	signoff run signoff/usmac.toml
+	signoff run signoff/usmac.toml -j 8; status=$$?; \
+	$(MAKE) --no-print-directory -k xcheck clock-check scan-check-final || status=1; \
+	exit $$status
 
 # Landing checks
 CHECK_STEPS := tools function xcheck place placed-check floorplan-check early
@@ -37,7 +43,7 @@ check:
 check-tools: tools
 
 check-function:
-	signoff run signoff/usmac.toml --only lock,design,bench,mutants -j 8 --out build/signoff/function
+	signoff run signoff/usmac.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
 
 check-xcheck: xcheck
 

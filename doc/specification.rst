@@ -833,9 +833,9 @@ Macro placement
    +------------------------------------------------------------------+
    |  grant table 0   grant table 1   grant table 2   grant table 3  |
    |                        grant scheduler                           |
-   |  bank 0 (R0)              link RAM                  bank 4 (R0)  |  side taps
+   |  bank 0 (R0)                                        bank 4 (R0)  |  side taps
    |  ==== pin channel ====    flow table     ==== pin channel ====   |  at 3/4
-   |  bank 1 (MX)                                        bank 5 (MX)  |  height
+   |  bank 1 (MX)              link RAM                  bank 5 (MX)  |  height
    |                           crossbar                               |
    |  bank 2 (R0)                                        bank 6 (R0)  |
    |  ==== pin channel ====                   ==== pin channel ====   |
@@ -850,9 +850,12 @@ Two bank columns take 2 x 784.5 = 1,569 um of the 2,958 um core width, which
 leaves a centre strip of about 1,390 um, or about 1,310 um inside the 20 um
 halos. A row of bank, link RAM, flow table and bank would need 3,039 um, so
 the link RAM and
-flow table are stacked in the strip instead, both with their pins facing south
-into the crossbar. The crossbar, flow manager and link manager fill the rest
-of the strip.
+flow table are stacked in the strip instead, both with their pins facing south.
+The link RAM faces the crossbar, and the flow table sits above it with its own
+80 um pin channel. A trial global route with the flow table low in the crossbar
+overflowed on 1,132 edges over it, where the crossbar's read-data and return
+nets crossed it on Metal2 and Metal4. The crossbar, flow manager and link
+manager fill the rest of the strip.
 
 The four grant tables (2,386 um in a row) take the north edge under the taps,
 because they are the least active macros. The grant table row and a bank column

@@ -66,6 +66,7 @@ export PLACE_DENSITY = 0.60
 export USMAC_SCAN_CHAINS = 16
 export USMAC_SCAN_REGISTER_CHAINS = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = flow/tie_place.tcl
 export POST_DETAIL_PLACE_TCL = flow/ir_estimate.tcl
 
 # Clock tree

@@ -45,11 +45,12 @@ proc usmac_floorplan_plan {} {
     dict set plan u_bank[expr {$k + 4}] [list $east_x [set bank_${k}_y] $orient]
   }
 
-  # Centre strip: the flow table sits just above the lower pin channels, so that their buses pass under it into the
-  # crossbar, and the link RAM faces the flow table across a pin channel of its own
+  # Centre strip: the link RAM faces the crossbar, and the flow table sits above it, facing the link RAM's back across a
+  # pin channel of its own. With the flow table low in the crossbar, the crossbar's read-data and return nets crossed
+  # over it on Metal2 and Metal4 and global routing overflowed there (1,132 of 1,374 overflowing edges).
   set centre [expr {($x0 + $x1) / 2.0}]
-  set flow_y [expr {$bank_2_y + $halo}]
-  set link_y [expr {$flow_y + $height(flow) + $link_channel}]
+  set link_y [expr {$bank_2_y + $halo + $height(flow) + $link_channel}]
+  set flow_y [expr {$link_y + $height(link) + $link_channel}]
   dict set plan u_flow_table [list [expr {$centre - $width(flow) / 2.0}] $flow_y R0]
   dict set plan u_link_ram [list [expr {$centre - $width(link) / 2.0}] $link_y R0]
 

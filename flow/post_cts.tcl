@@ -16,11 +16,43 @@ proc usmac_pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# Insert a cell between a clock port and every load of its net, at the given location
+proc usmac_insert_at_root {port_name master_name name x y} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $port_name] getNet]
+  set loads [$net getITerms]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set output [odb::dbNet_create $block ${name}_clk]
+  $output setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm X] connect $output
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Clock port buffer
+# The port driver reaches both tree roots over a long wire (0.22 pF), so a strong buffer is placed at the pin,
+# just inside the core.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set port_box [[$block findBTerm clk] getBBox]
+set port_x [expr {min(max(([$port_box xMin] + [$port_box xMax]) / 2, [$core xMin]), [$core xMax] - 10000)}]
+set port_y [expr {min(max(([$port_box yMin] + [$port_box yMax]) / 2, [$core yMin]), [$core yMax] - 10000)}]
+lassign [::clock_arrival::measure clk] name register_pins means
+set unbuffered_mean [dict get $means slow]
+usmac_insert_at_root clk sg13g2_buf_16 clk_port_buffer $port_x $port_y
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
 # Early macro branch
 # The tree builder balances the clock gates of the banks, link RAM and flow table with the registers, so these macros
 # are clocked a gate delay late. Each gate is moved up its own branch to the tree net whose arrival, plus the gate's
 # own delay, lands closest to 0.8 ns before the mean register arrival.
-set block [ord::get_db_block]
 lassign [::clock_arrival::measure clk] name register_pins means
 set target [expr {[dict get $means slow] - 0.8e-9}]
 set early_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
@@ -79,6 +111,31 @@ dict for {gate_name macro_pin} $gates {
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 
+# Gated branches, then cfg_clk, balanced to the clk register mean
+source flow/gate_balance.tcl
+set gate_balance_cells [usmac_balance_branches]
+
+# Register clock balance
+# The tree builder builds the cfg_clk tree apart from clk, so its registers are clocked well ahead of the clk registers
+# that capture from them, and every crossing needs hold buffers. Delay is added at the cfg_clk root until the two
+# register means agree within half a buffer delay.
+lassign [::clock_arrival::measure cfg_clk] name cfg_pins cfg_means
+set cfg_unbalanced [dict get $cfg_means slow]
+lassign [::clock_arrival::measure clk] name register_pins means
+set first_load [[[lindex [[[$block findBTerm cfg_clk] getNet] getITerms] 0] getInst] getLocation]
+set balance_cells {}
+while {1} {
+  set gap [expr {[dict get $means slow] - [dict get $cfg_means slow]}]
+  if {$gap < 0.06e-9} break
+  if {[llength $balance_cells] >= 24} {
+    error "cfg_clk still [format %.3f [expr {$gap * 1e9}]] ns ahead of clk after 24 balance cells"
+  }
+  set master [expr {$gap > 0.45e-9 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_16"}]
+  lappend balance_cells [usmac_insert_at_root cfg_clk $master cfg_clk_balance_[llength $balance_cells] {*}$first_load]
+  estimate_parasitics -placement
+  lassign [::clock_arrival::measure cfg_clk] name cfg_pins cfg_means
+}
+
 # Clock arrivals at the slow corner
 lassign [::clock_arrival::measure clk] name register_pins means
 set latencies {}
@@ -99,6 +156,10 @@ foreach inst [$block getInsts] {
       [expr {($arrival - [dict get $means slow]) * 1e9}]]
   }
 }
+puts $report [format "registers on cfg_clk %d, mean %.3f ns, before the balance cells %.3f ns, %d balance cells" \
+  [dict size $cfg_pins] [expr {[dict get $cfg_means slow] * 1e9}] [expr {$cfg_unbalanced * 1e9}] [llength $balance_cells]]
+puts $report [format "clk register mean before the port buffer %.3f ns" [expr {$unbuffered_mean * 1e9}]]
+puts $report "gated branch balance cells $gate_balance_cells"
 puts $report [format "early branch target %.3f ns" [expr {$target * 1e9}]]
 foreach move $moves {
   lassign $move gate_name net_name start arrival

@@ -1,0 +1,40 @@
+# Tie cells at their macro pins
+
+# Every SRAM has about 200 BIST and margin inputs tied off, each by its own tie cell. Global placement drops many of
+# those cells inside the macro, and legalisation then pushes them out over the far edge, so their nets cross the whole
+# macro where it has no horizontal and little vertical capacity. Each such tie cell is moved to its pin's column,
+# just past the macro's halo on the pin side, before legalisation.
+source flow/plan.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set gap [expr {round(([dict get [usmac_floorplan_plan] halo] + 1.0) * $dbu)}]
+set moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni {sg13g2_tielo sg13g2_tiehi}} continue
+  set output [$inst findITerm [expr {[[$inst getMaster] getName] eq "sg13g2_tielo" ? "L_LO" : "L_HI"}]]
+  set net [$output getNet]
+  if {$net eq "NULL"} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $output} { lappend loads $iterm }
+  }
+  if {[llength $loads] != 1} continue
+  if {![[[[lindex $loads 0] getInst] getMaster] isBlock]} continue
+
+  set pin [[lindex $loads 0] getBBox]
+  set macro [[[lindex $loads 0] getInst] getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  if {[$pin yMin] - [$macro yMin] < [$macro yMax] - [$pin yMax]} {
+    set y [expr {[$macro yMin] - $gap - [[$inst getMaster] getHeight]}]
+  } else {
+    set y [expr {[$macro yMax] + $gap}]
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr moved
+}
+puts "moved $moved tie cells to their macro pins"
+if {$moved == 0} {
+  error "no tie cell of a macro pin found"
+}
