@@ -47,7 +47,8 @@ sim: $(TB_BUILD)/obj/Vusmac_tb
 
 # Four-state check of the control outputs after reset, in Icarus. Icarus cannot read the RTL's
 # SystemVerilog, so Yosys elaborates it first into plain Verilog, with the kit's macros and cells
-# left as black boxes that Icarus then fills from the kit's own models.
+# left as black boxes that Icarus then fills from the kit's own models. Yosys's SVA support stops at the builder's
+# implication properties, so the assertions are left out here, as in synthesis.
 TB_XCHECK := $(TB_BUILD)/xcheck
 TB_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
@@ -55,7 +56,7 @@ xcheck:
 	mkdir -p $(TB_XCHECK)
 	yosys -q -p "read_verilog -DFUNCTIONAL -lib $(filter-out %behavioral_bm_bist.v %behavioral_bm_bist_ideal.v,$(TB_MACROS)); \
 		read_liberty -lib $(TB_LIBERTY); write_verilog -blackboxes $(TB_XCHECK)/blackboxes.v"
-	yosys -q -p "read_slang $(TB_XCHECK)/blackboxes.v $(TB_RTL); hierarchy -top usmac; proc; opt_clean; \
+	yosys -q -p "read_slang --ignore-assertions $(TB_XCHECK)/blackboxes.v $(TB_RTL); hierarchy -top usmac; proc; opt_clean; \
 		write_verilog -noattr $(TB_XCHECK)/usmac_rtl.v"
 	iverilog -g2012 -DFUNCTIONAL -s usmac_xcheck_tb -o $(TB_XCHECK)/usmac_xcheck_tb.vvp \
 		$(TB_MACROS) $(TB_CELLS) $(TB_XCHECK)/usmac_rtl.v tb/usmac_xcheck_tb.sv 2> $(TB_XCHECK)/iverilog.log
