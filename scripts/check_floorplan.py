@@ -184,9 +184,9 @@ def main():
         check.expect(stacked, "bank order", "bank 0 (and 4) on top of each column down to bank 3 (and 7)")
         north = min(macros[f"u_grant_table{n}"][1] for n in range(4)) > max(m[3] for r, m in macros.items() if not r.startswith("u_grant"))
         check.expect(north, "grant tables", "all four above every other macro")
-        centre = macros["u_link_ram"][1] > macros["u_flow_table"][3] and all(
+        centre = macros["u_flow_table"][1] > macros["u_link_ram"][3] and all(
             macros["u_bank0"][2] < m[0] and m[2] < macros["u_bank4"][0] for m in (macros["u_link_ram"], macros["u_flow_table"]))
-        check.expect(centre, "centre strip", "link RAM above the flow table, both between the bank columns")
+        check.expect(centre, "centre strip", "flow table above the link RAM, both between the bank columns")
         overlaps = []
         roles = sorted(macros)
         for i, first in enumerate(roles):
