@@ -24,6 +24,36 @@ output_ns = [0.0, 2.0]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
+# Register interface
+[[allow]]
+what = "unread_input"
+names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]", "axil_wdata[24]", "axil_wdata[25]",
+         "axil_wdata[26]", "axil_wdata[27]", "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]"]
+reason = "registers are 32-bit words at word addresses, and no register field lies in bits 24 to 30"
+
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp", "axil_rresp"]
+reason = "every register access completes with OKAY, and an unmapped address reads 0"
+
+# Resets
+# Each reset is released through its own two-flop synchroniser in the domain that it clears.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage"]
+modes = ["func"]
+reason = "core reset, asynchronous assertion and release through u_core_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_register_reset_sync.first_stage", "u_register_reset_sync.second_stage",
+      "u_grant_sched.u_cfg_reset_sync.first_stage", "u_grant_sched.u_cfg_reset_sync.second_stage"]
+modes = ["func"]
+reason = "register reset, released in cfg_clk by u_register_reset_sync and in clk by the scheduler's own synchroniser, which masks the working-copy load strobe"
+
+
 [[mode]]
 name = "func"
 sdc = ["constraints/usmac_func.sdc"]
