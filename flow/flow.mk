@@ -85,9 +85,12 @@ $(FLOW_REPORTS)/3_timing.txt: $(FLOW_RESULTS)/3_place.odb
 
 place-report: $(FLOW_REPORTS)/3_timing.txt
 
-# The README's picture (doc/usmac_place.png is made here and committed)
-doc-image: $(FLOW_WORK)/usmac_place.def
-	klayout -zz -r flow/layout_image.py -rd layout_def=$< -rd image=doc/usmac_place.png \
+# The README's picture of the routed layout (doc/usmac_layout.png is made here and committed)
+$(FLOW_WORK)/usmac_final.def: $(FLOW_RESULTS)/6_final.gds
+	FLOW_DATABASE=$(FLOW_RESULTS)/6_final.odb FLOW_DEF=$@ openroad -no_init -exit -no_splash flow/write_def.tcl
+
+doc-image: $(FLOW_WORK)/usmac_final.def
+	klayout -zz -r flow/layout_image.py -rd layout_def=$< -rd image=doc/usmac_layout.png \
 	  -rd lefs="$(FLOW_LEFS)" -rd width=800 -rd height=500
 
 # Scan shift through every chain of the placed netlist

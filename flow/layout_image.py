@@ -1,4 +1,4 @@
-# Layout picture of a placed DEF, rendered by KLayout: klayout -zz -r flow/layout_image.py -rd layout_def=... -rd image=... -rd lefs="..."
+# Layout picture of a placed or routed DEF, rendered by KLayout: klayout -zz -r flow/layout_image.py -rd layout_def=... -rd image=... -rd lefs="..."
 import pya
 
 options = pya.LoadLayoutOptions()
