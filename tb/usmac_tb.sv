@@ -939,22 +939,37 @@ module usmac_tb;
     check_counters();
   endtask
 
+  function automatic bit grant_stored_bytes();
+    bit any = 0;
+    for (int flow = 0; flow < FLOWS; flow++) begin
+      longint depth = board.flows[flow].depth();
+      if (depth > 0) begin
+        int length = depth + HEADER_BYTES > 16383 ? 16383 : int'(depth) + HEADER_BYTES;
+        offer_grant(enabled_channel(flow), flow, length, time_past());
+        any = 1;
+      end
+    end
+    return any;
+  endfunction
+
+  // A full buffer holds the host frame in progress until segments free cells, so the stored
+  // bytes are granted while the host is held.
   task automatic drain_flows();
+    longint started = cycle;
     background = 0;
-    wait_host_idle();
+    while (host_current != null || host_queue.size()) begin
+      @(posedge clk);
+      if (!host_tready && channels_idle())
+        void'(grant_stored_bytes());
+      if (cycle - started > 200000) begin
+        error("host frames still waiting at the wait limit");
+        return;
+      end
+    end
     wait_cycles(200);
     wait_channels_idle();
     for (int round = 0; round < 6; round++) begin
-      bit any = 0;
-      for (int flow = 0; flow < FLOWS; flow++) begin
-        longint depth = board.flows[flow].depth();
-        if (depth > 0) begin
-          int length = depth + HEADER_BYTES > 16383 ? 16383 : int'(depth) + HEADER_BYTES;
-          offer_grant(enabled_channel(flow), flow, length, time_past());
-          any = 1;
-        end
-      end
-      if (!any)
+      if (!grant_stored_bytes())
         break;
       wait_channels_idle();
       wait_cycles(50);
@@ -1584,13 +1599,19 @@ module usmac_tb;
   task automatic test_walk_release();
     longint target [2] = '{0, 0};
     longint goal [2] = '{19500, 10000};
+    int cells = 0;
     strict_timing = 1;
     host_rate = 100;
+    // The prefill is counted in cells and stops short of a full buffer, because no grant is
+    // offered until the host is idle.
     for (int k = 0; k < 2; k++)
       while (target[k] < goal[k]) begin
         int length = $urandom_range(1518, 64);
+        if (cells + (length + 63) / 64 > CELLS - 8)
+          break;
         queue_frame(16 + k, length);
         target[k] += length;
+        cells += (length + 63) / 64;
       end
     wait_host_idle();
     wait_appended(17, target[1]);
