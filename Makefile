@@ -16,7 +16,7 @@ include scripts/checks.mk
 # Sign-off
 # The command's verdict comes first. The own checks then run whatever it said, and the target fails if any of them
 # fails. SIGNOFF OPEN still exits 0, so the pending list decides what is signed off.
-signoff: final
+signoff: eco
 	signoff run signoff/usmac.toml -j 8; status=$$?; \
 	$(MAKE) --no-print-directory -k xcheck clock-check scan-check-final || status=1; \
 	exit $$status

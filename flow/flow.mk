@@ -7,7 +7,7 @@ FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/usmac/base
 FLOW_STAMPS = $(FLOW_WORK)/stamps
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) RTL_DIR=$(RTL_DIR)
 
-.PHONY: synth floorplan place place-report doc-image cts route final flow-image flow-check flow-force
+.PHONY: synth floorplan place place-report doc-image cts route final eco flow-image flow-check flow-force
 flow-force:
 
 # Content of each stage's inputs
@@ -34,6 +34,9 @@ $(FLOW_STAMPS)/cts.hash: $(FLOW_STAMPS)/place.hash flow-force
 $(FLOW_STAMPS)/route.hash: $(FLOW_STAMPS)/cts.hash flow-force
 	$(call stage_hash,Final,)
 
+$(FLOW_STAMPS)/eco.hash: $(FLOW_STAMPS)/route.hash flow-force
+	$(call stage_hash,ECO,flow/eco.tcl)
+
 # Stages
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth.hash
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
@@ -53,12 +56,27 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route.hash $(FLOW_RESULTS)/4_cts.odb
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
 	$(ORFS) do-finish do-gds
 
+# Timing ECO on the routed database, finished as the flow variant eco
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/usmac/eco
+FINAL_RESULTS = $(ECO_RESULTS)
+
+$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_STAMPS)/eco.hash $(FLOW_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	rm -f $@
+	ECO_START_DB=$(FLOW_RESULTS)/6_final.odb ECO_START_SPEF=$(FLOW_RESULTS)/6_final.spef $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+	  RUN_LOG_NAME_STEM=7_eco
+	test -f $@
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb
 cts: $(FLOW_RESULTS)/4_cts.odb
 route: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_RESULTS)/6_final.gds
+eco: $(ECO_RESULTS)/6_final.gds
 
 # Placed views for the floorplan check and the picture
 FLOW_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
@@ -86,8 +104,8 @@ $(FLOW_REPORTS)/3_timing.txt: $(FLOW_RESULTS)/3_place.odb
 place-report: $(FLOW_REPORTS)/3_timing.txt
 
 # The README's picture of the routed layout (doc/usmac_layout.png is made here and committed)
-$(FLOW_WORK)/usmac_final.def: $(FLOW_RESULTS)/6_final.gds
-	FLOW_DATABASE=$(FLOW_RESULTS)/6_final.odb FLOW_DEF=$@ openroad -no_init -exit -no_splash flow/write_def.tcl
+$(FLOW_WORK)/usmac_final.def: $(FINAL_RESULTS)/6_final.gds
+	FLOW_DATABASE=$(FINAL_RESULTS)/6_final.odb FLOW_DEF=$@ openroad -no_init -exit -no_splash flow/write_def.tcl
 
 doc-image: $(FLOW_WORK)/usmac_final.def
 	klayout -zz -r flow/layout_image.py -rd layout_def=$< -rd image=doc/usmac_layout.png \

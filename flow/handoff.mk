@@ -6,8 +6,8 @@ endif
 
 HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK ?= build/handoff-work
-HANDOFF_DB ?= $(FLOW_RESULTS)/6_final.odb
-HANDOFF_GDS ?= $(FLOW_RESULTS)/6_final.gds
+HANDOFF_DB ?= $(FINAL_RESULTS)/6_final.odb
+HANDOFF_GDS ?= $(FINAL_RESULTS)/6_final.gds
 HANDOFF_SIGNOFF ?= build/signoff/usmac
 HANDOFF_PARASITICS ?= extracted
 HANDOFF_SUPPLIES = VDD VSS
@@ -29,7 +29,7 @@ handoff-liberty: $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/usmac_%.lib)
 handoff-sdc: $(HANDOFF_DIR)/usmac_func.sdc $(HANDOFF_DIR)/usmac_shift.sdc
 
 # The finish step writes the final database together with the GDS.
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.gds ;
+$(FINAL_RESULTS)/6_final.odb: $(FINAL_RESULTS)/6_final.gds ;
 
 # One openroad session, its log kept and its tail shown on failure
 define handoff_session

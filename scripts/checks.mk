@@ -7,9 +7,9 @@ CLOCK_CHECK = openroad -no_splash -exit -threads 4 scripts/check_clocks.tcl
 # Clock targets on the final database
 # The final stage extracts 6_final.spef from the routed layout with the platform's OpenRCX rules, and the check reads
 # it when it is there. Without it the check estimates parasitics from placement and prints that it did.
-clock-check: $(FLOW_RESULTS)/6_final.gds
-	spef=$(FLOW_RESULTS)/6_final.spef; \
-	CLOCK_DB=$(FLOW_RESULTS)/6_final.odb CLOCK_SPEF=$$(test -f $$spef && echo $$spef) $(CLOCK_CHECK)
+clock-check: $(FINAL_RESULTS)/6_final.gds
+	spef=$(FINAL_RESULTS)/6_final.spef; \
+	CLOCK_DB=$(FINAL_RESULTS)/6_final.odb CLOCK_SPEF=$$(test -f $$spef && echo $$spef) $(CLOCK_CHECK)
 
 # Clock targets right after the tree, with parasitics estimated from placement
 clock-check-cts: $(FLOW_RESULTS)/4_cts.odb
@@ -17,6 +17,6 @@ clock-check-cts: $(FLOW_RESULTS)/4_cts.odb
 
 # Scan shift through every chain of the final netlist
 # The chains are those stitched at placement. Fill, antenna and hold cells of the final database stay in the netlist.
-scan-check-final: $(FLOW_RESULTS)/6_final.gds
-	python3 scripts/scan_shift.py --database $(FLOW_RESULTS)/6_final.odb --chains $(FLOW_REPORTS)/3_scan_chains.txt \
+scan-check-final: $(FINAL_RESULTS)/6_final.gds
+	python3 scripts/scan_shift.py --database $(FINAL_RESULTS)/6_final.odb --chains $(FLOW_REPORTS)/3_scan_chains.txt \
 	  --work build/scan-final

@@ -11,8 +11,8 @@ size_ratio = 1.16
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/usmac/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/usmac/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/usmac/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/usmac/eco/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/usmac/eco/6_final.gds"
 
 # Ports outside the specification's budgets: the scan ports in func, where scan_en holds
 # them off the logic, and every other port in shift, where only the chains are exercised.
