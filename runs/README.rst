@@ -99,3 +99,63 @@ fast_1p32V_m40C. A dash means the stage did not produce the figure.
      - \-
      - taken back in the next commit
      - cts_2.rst
+   * - cts-3
+     - placement of 7c13f52, flow of c078715 without the tie and flow-table changes
+     - clock tree and repair
+     - -0.115
+     - -0.1 (1 endpoint)
+     - +0.03
+     - 2,500 on the global placement (30 iterations)
+     - \-
+     - 722 hold buffers; insertion 4.01 ns, skew 0.886 ns (0.628 ns with the gate balance)
+     - cts_3.rst
+   * - grt-4
+     - placement of 7c13f52 with the tie cells moved
+     - global route, 5 iterations
+     - \-
+     - \-
+     - \-
+     - 1,374 (1,132 over the flow table)
+     - \-
+     - \-
+     - cts_3.rst
+   * - route-1
+     - c078715 (RTL of af55f54)
+     - GDS
+     - -0.794 (final report extraction)
+     - -14.5
+     - -0.163 (slow)
+     - 0
+     - 0 router violations
+     - 56% utilisation, 5.72 m of wire
+     - route_1.rst
+   * - signoff-1
+     - b3bdf04 (layout of route-1)
+     - full sign-off run
+     - -1.323
+     - -85.0
+     - -0.160
+     - \-
+     - six of nine decks clean, three still running
+     - 120.7 mW at the workload; IR 0.60% VDD, 1.34% VSS
+     - signoff_1.rst
+   * - eco-1
+     - 0b09717
+     - GDS of the ECO
+     - -0.318 (final report extraction)
+     - -3.56
+     - +0.021
+     - \-
+     - 0 router violations; antenna violations 9, then 1, then none
+     - 13 macro clock buffers, 36 repair buffers, 252 hold buffers
+     - eco_1.rst
+   * - signoff-2
+     - 0b09717 (layout of eco-1, bench of f378ff3)
+     - sign-off run without DRC, and DRC apart
+     - -0.677
+     - -45.6
+     - +0.019
+     - \-
+     - not finished in the session
+     - 120.7 mW at the workload; IR 0.596% VDD, 1.337% VSS
+     - signoff_2.rst
