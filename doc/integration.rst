@@ -188,8 +188,11 @@ Hand-off
 ``make handoff`` builds the hand-off views from the final database of the flow
 (``6_final.odb`` and ``6_final.gds``) into ``build/handoff/``, and runs the flow first
 if the database is out of date. ``MANIFEST.txt`` in that folder lists every file with
-its source and the commit that it was built from. The block has not been routed yet, so
-none of the views exists yet.
+its source and the commit that it was built from. The views were first built from the
+eco-1 layout of commit 0b09717, with ``HANDOFF_SIGNOFF=build/signoff/eco`` so that the
+IR files came from the sign-off run of that layout (signoff-2), in about six minutes.
+That layout is not signed off (see the README), so these views are for trial
+integration only.
 
 .. list-table::
    :header-rows: 1

@@ -82,7 +82,8 @@ Open, each with its figure and cause in `signoff/pending`:
 - the power grid has no Metal5 straps over the standard cells, which the requirements'
   grid names; adding them failed at trial placement (`runs/place_2.rst`). IR is met
   without them;
-- the hand-off target (`make handoff`) has been tried on the placed database only.
+- the hand-off views exist only as a trial: `make handoff` built all of them from the
+  eco-1 layout and signoff-2's IR results, but that layout is not signed off.
 
 Noticed and not yet taken up: the bank write data is one register broadcast to all
 eight banks, and the global route only cleared once its tie cells moved; six waits for
