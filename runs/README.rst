@@ -136,7 +136,7 @@ fast_1p32V_m40C. A dash means the stage did not produce the figure.
      - -85.0
      - -0.160
      - \-
-     - six of nine decks clean, three still running
+     - seven of nine decks clean, two still running after 140 minutes
      - 120.7 mW at the workload; IR 0.60% VDD, 1.34% VSS
      - signoff_1.rst
    * - eco-1

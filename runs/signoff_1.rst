@@ -3,7 +3,7 @@ Sign-off 1: the first full run, on route-1
 
 ``signoff run signoff/usmac.toml -j 8`` on commit b3bdf04, with the routed database of
 route-1 (the configuration then named the ``base`` results). The first checks reported
-after 2 minutes; at the time of writing the DRC decks had been running for over 80
+after 2 minutes; at the time of writing two DRC decks had been running for over 140
 minutes, so this record lists what had reported.
 
 .. list-table::
@@ -30,7 +30,8 @@ minutes, so this record lists what had reported.
    * - rtl
      - 92 of 10,724 registers and 4 link RAM inputs differ from the RTL (see below)
    * - drc
-     - still running; of nine decks, six had finished with no marker
+     - still running; of nine decks, seven had finished with no marker, and the two others
+       (the kit deck's rule groups run as extra0 and extra4) had run for 140 minutes
 
 Power and IR at the workload (``+test=workload`` on the final netlist, typical corner)::
 

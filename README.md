@@ -52,7 +52,7 @@ RTL freeze is declared at commit af55f54 (see below). The RTL has not changed si
 | Fill loop in one cycle | a word in every cycle that one is due | assertion holds in 12 of 12 runs; three bubbles planted in RTL copies each caught | bench, runs/bench_fill_loop.rst |
 | Scan shift through every chain | 16 chains shift | SCAN PASS, 10,582 flops | `make scan-check-final` on eco-1 |
 | No unknown control output after reset | none | XCHECK PASS | `make xcheck` |
-| DRC, LVS, antennas | clean | LVS and antennas clean; DRC not finished (on route-1's GDS six of nine decks clean, two still running after 100 minutes) | signoff-2 |
+| DRC, LVS, antennas | clean | LVS and antennas clean; DRC not finished (on route-1's GDS seven of nine decks clean, two still running after 140 minutes) | signoff-2 |
 
 ## What is closed and what is open
 
