@@ -18,7 +18,7 @@ builders with all stream and burst pins along the south edge.
 
 The block is **not signed off**. It has been taken through synthesis, scan, placement,
 clock tree, routing, a timing ECO and GDS, and the sign-off command has been run on the
-routed layout in both modes at all three corners. Setup, hold, slew and capacitance,
+routed layout in both modes at all three corners. Setup, slew and capacitance,
 the clock targets and the RTL comparison still miss, as listed below and in
 `signoff/pending`.
 
