@@ -159,3 +159,13 @@ fast_1p32V_m40C. A dash means the stage did not produce the figure.
      - not finished in the session
      - 120.7 mW at the workload; IR 0.596% VDD, 1.337% VSS
      - signoff_2.rst
+   * - eco-2 trial
+     - scratch copy of the ECO script of 0b09717, margins 0.4 ns and 20%
+     - routed database, no GDS
+     - -0.094 (final report extraction)
+     - -0.30
+     - +0.039
+     - \-
+     - 0 router violations; antenna violations 31, then 1, then none
+     - 112 repair buffers, 645 cells upsized, 13 hold buffers
+     - eco_2_trial.rst

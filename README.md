@@ -69,7 +69,9 @@ one as recorded in `runs/`.
 
 Open, each with its figure and cause in `signoff/pending`:
 - setup at slow in func (-0.677 ns on the scheduler-to-builder paths), and the slew and
-  capacitance of the same long north-south nets; a second ECO round is the next step;
+  capacitance of the same long north-south nets; a second ECO round with larger margins
+  reached -0.094 ns with the final report's extraction in a trial (`runs/eco_2_trial.rst`),
+  not yet taken into the flow or signed off;
 - the clock targets, which the project measures itself (`make clock-check`): register
   skew 0.748 ns and insertion 3.864 ns, the early branch now 0.21 to 0.53 ns ahead for the
   banks, the grant tables up to 0.66 ns late, and `cfg_clk` 0.444 ns ahead of the `clk`
