@@ -80,9 +80,11 @@ endef
 $(FLOW_RESULTS)/6_final_slow.spef $(FLOW_RESULTS)/6_final_fast.spef &: $(FLOW_STAMPS)/extract.hash $(FLOW_RESULTS)/6_final.gds
 	$(call extract_corners,base,$(FLOW_RESULTS))
 
-# Timing ECO on the routed database, finished as the flow variant eco
+# Timing ECO on the routed database, finished as the flow variant eco, and a sizing-only round on its extraction as
+# the variant eco2
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/usmac/eco
-FINAL_RESULTS = $(ECO_RESULTS)
+ECO2_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/usmac/eco2
+FINAL_RESULTS = $(ECO2_RESULTS)
 
 $(ECO_RESULTS)/6_1_fill.odb: $(FLOW_STAMPS)/eco.hash $(FLOW_RESULTS)/6_final_slow.spef $(FLOW_RESULTS)/6_final_fast.spef
 	mkdir -p $(@D)
@@ -97,6 +99,19 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 $(ECO_RESULTS)/6_final_slow.spef $(ECO_RESULTS)/6_final_fast.spef &: $(FLOW_STAMPS)/extract.hash $(ECO_RESULTS)/6_final.gds
 	$(call extract_corners,eco,$(ECO_RESULTS))
 
+$(ECO2_RESULTS)/6_1_fill.odb: $(FLOW_STAMPS)/eco.hash $(ECO_RESULTS)/6_final_slow.spef $(ECO_RESULTS)/6_final_fast.spef
+	mkdir -p $(@D)
+	rm -f $@
+	ECO_START_DB=$(ECO_RESULTS)/6_final.odb ECO_SPEF_STEM=$(ECO_RESULTS)/6_final ECO_SIZING_ONLY=1 \
+	  $(ORFS) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
+	test -f $@
+
+$(ECO2_RESULTS)/6_final.gds: $(ECO2_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco2 do-6_report do-gds
+
+$(ECO2_RESULTS)/6_final_slow.spef $(ECO2_RESULTS)/6_final_fast.spef &: $(FLOW_STAMPS)/extract.hash $(ECO2_RESULTS)/6_final.gds
+	$(call extract_corners,eco2,$(ECO2_RESULTS))
+
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb
@@ -104,7 +119,7 @@ cts: $(FLOW_RESULTS)/4_cts.odb
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 route: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_RESULTS)/6_final.gds
-eco: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final_slow.spef
+eco: $(ECO2_RESULTS)/6_final.gds $(ECO2_RESULTS)/6_final_slow.spef
 
 # Placed views for the floorplan check and the picture
 FLOW_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
