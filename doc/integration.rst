@@ -11,9 +11,11 @@ Metal5 and TopMetal1. TopMetal2 belongs to the chip, which feeds the block
 through five taps per rail. The port protocols, the register map and the
 reset behaviour are specified in the Dervio-USMAC Interface document.
 
-Figures marked (eco-1) come from the current layout, run eco-1 of commit
-0b09717 and its sign-off run, which is not the final layout. They will be
-measured again on the final layout.
+Figures marked (route-6) come from the current layout, route-6 after its
+third ECO round (layout eco3 of commit eb1180c, RTL of 559c364), which is not
+signed off. Figures marked (eco-1) come from the layout of the previous RTL
+(run eco-1 of commit 0b09717) and have not been measured again: the clock
+table and the budget example below.
 
 Pins
 ====
@@ -134,18 +136,19 @@ the taps.
      - Block drop at 1.25 times
      - Left for the chip
    * - VDD
-     - 7.16 mV (0.60%) (eco-1)
-     - 8.95 mV
-     - 15.05 mV
+     - 7.03 mV (0.59%) (route-6)
+     - 8.79 mV
+     - 15.21 mV
    * - VSS
-     - 16.04 mV (1.34%) (eco-1)
-     - 20.05 mV
-     - 3.95 mV
+     - 13.92 mV (1.16%) (route-6)
+     - 17.40 mV
+     - 6.60 mV
 
-The virus power is 120.7 mW at typ_1p20V_25C (eco-1), so each rail carries
-about 101 mA, or 126 mA at 1.25 times. Most of the VSS share lies in the
-south-central region, furthest from the taps (worst pin at x = 1,481 um,
-y = 688 um), so the chip should keep its own VSS drop to the north taps small.
+The virus power is 127.3 mW at typ_1p20V_25C (route-6), so each rail carries
+about 106 mA, or 133 mA at 1.25 times. The worst VSS point is a clock buffer
+near the middle of the die (x = 1,111 um, y = 1,036 um), and the worst VDD
+point lies in builder 2's clock tree in the south (x = 2,151 um, y = 525 um),
+so the chip should keep its own VSS drop small.
 
 Clocks
 ======
@@ -341,39 +344,42 @@ which sign-off has checked with the derates.
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - Ports, slow corner (eco-1)
+   * - Ports, slow corner (route-6)
      - Model optimism, setup
      - Model optimism, hold
      - Block's worst slack with derates (setup, hold)
    * - ``host_*`` inputs
-     - 0.452 ns
-     - 0.398 ns
-     - 1.005 ns, 0.102 ns
+     - 0.346 ns
+     - 0.292 ns
+     - 0.993 ns, 0.245 ns
    * - ``grant_*`` inputs
-     - 0.394 ns
-     - 0.392 ns
-     - 2.871 ns, 0.086 ns
+     - 0.345 ns
+     - 0.333 ns
+     - 2.161 ns, -0.067 ns
    * - ``timebase`` inputs
-     - 0.405 ns
-     - 0.399 ns
-     - 2.546 ns, 0.139 ns
+     - 0.356 ns
+     - 0.369 ns
+     - 1.055 ns, 0.023 ns
    * - ``burstN_ready`` inputs
-     - 0.510 ns
-     - 0.430 ns
-     - 0.382 ns, 0.471 ns
+     - 0.338 ns
+     - 0.273 ns
+     - 1.011 ns, 0.425 ns
    * - ``axil_*`` inputs
-     - 0.581 ns
-     - 0.384 ns
-     - 2.258 ns, 0.232 ns
+     - 0.575 ns
+     - 0.356 ns
+     - 2.182 ns, 0.182 ns
    * - all outputs
-     - 0.102 ns
-     - 0.093 ns
-     - 2.438 ns, 0.406 ns
+     - 0.129 ns
+     - 0.117 ns
+     - 1.884 ns, 0.507 ns
 
-At the fast corner the hold optimism is at most 0.177 ns, and the block's
-worst hold slack with derates at a budgeted input is 0.017 ns
-(``grant_data``), so a chip path that gives such an input less than 0 ns of
-external delay will miss hold inside the block.
+The block's own slack here is measured from the constraints without
+``set_driving_cell``, as the models are written, so the inputs see ideal
+transitions. At the fast corner the hold optimism is at most 0.158 ns, and
+the block's worst hold slack with derates at a budgeted input is -0.070 ns
+(``grant_*``), where sign-off, with the driving cell, finds no hold miss at a
+port. A chip path that gives such an input a sharp edge and less than its
+budget of external delay will miss hold inside the block.
 
 Scan and test
 =============
@@ -459,19 +465,21 @@ compare them with the built ones.
      - the step fails unless sign-off read this database and this commit's
        bench and RTL
 
-The views in the repository today were built from the eco-1 layout, with the
-sign-off run of commit 0b09717 as the source of ``ir/``. The abstract check
-passed all ten taps, and the model checks passed all 410 budgeted ports at
-every corner, the worst within 0.0067 ns (slow), 0.0062 ns (typical) and
-0.0057 ns (fast). The SRAM views of the kit have their fast corner at -55 C
+The views in the repository today were built from the route-6 eco3 layout
+(commit eb1180c), with its sign-off run signoff-4 as the source of ``ir/``. The
+abstract is unchanged from eco-1's, since the outline, pins and taps are.
+The abstract check passed all ten taps, and the model checks passed all 410
+budgeted ports at every corner, the worst within 0.0054 ns (slow), 0.0053 ns
+(typical) and 0.0051 ns (fast). The SRAM views of the kit have their fast corner at -55 C
 and the cells at -40 C, so the fast model pairs the two.
 
 The IR figures come from the bench run ``+test=workload`` (all four channels
 fill maximum grants back to back, the host offers a beat every cycle and the
 payload is random) on the final netlist, with ``+verilator+seed+1``, at
-8.138 ns. Power is taken over the whole run, 0 to 249,409 ns (30,647 ``clk``
-cycles), at typ_1p20V_25C, which is the only corner at which sign-off reports
-power. The bench and RTL are those of commit f378ff3, unchanged since.
+8.138 ns. Power is taken over the sustained window of the run, 37,707 to
+171,040 ns (30,641 ``clk`` cycles, without the fill and drain), at
+typ_1p20V_25C, which is the only corner at which sign-off reports power. The
+bench and RTL are those of commit 42a40c1.
 
 Open items
 ==========
@@ -484,27 +492,27 @@ and each is also listed with its cause in ``signoff/pending``.
    :widths: 30 70
 
    * - Item
-     - Figure (eco-1)
-   * - setup at slow, functional mode
-     - -0.677 ns on 211 of 22,198 endpoints, TNS -45.6 ns, scheduler to
-       builder paths inside the block; no budgeted port fails
-   * - slew and capacitance at slow
-     - 17 pins over their slew limit, 106 over 300 fF, on long north-south
-       nets inside the block
-   * - clock skew and insertion on the registers
-     - 0.748 ns against 0.6 ns; insertion 3.864 ns (``clk``) and 3.127 ns
-       (``cfg_clk``) against 3.0 ns
+     - Figure (route-6)
+   * - hold at slow
+     - -0.054 ns on one bank 6 write data input; setup is met in both modes
+       (+0.024 ns)
+   * - capacitance and fanout
+     - 14 pins over 300 fF at slow; the clock trunk buffer ``clk_trunk_2``
+       drives 9 loads against 8
+   * - clock slew
+     - one register clock pin at 219.2 ps against 150 ps at typical
+   * - clock skew on the registers
+     - 0.763 ns against 0.6 ns; insertion 2.745 ns (``clk``) and 2.574 ns
+       (``cfg_clk``) meet 3.0 ns
    * - early macro branch
-     - banks 0.21 to 0.53 ns and the flow table 0.42 ns ahead of the register
-       mean, against 0.6 to 1.0 ns; grant tables up to 0.66 ns late
-   * - ``cfg_clk`` against ``clk`` at the crossing registers
-     - 0.444 ns ahead, against 0.1 ns
-   * - RTL against the final netlist
-     - 92 registers and 4 link RAM inputs differ (reserved descriptor bits)
-   * - DRC of the final GDS
-     - not finished
+     - banks 0, 1, 2, 4 to 7 from 0.352 to 0.593 ns and the link RAM 0.523 ns
+       ahead of the register mean, against 0.6 to 1.0 ns; bank 3, the flow
+       table and the grant tables are in their windows
+   * - release gap case of the bench
+     - a grant behind a zero-length grant starts 16 cycles after its release
+       edge, against 12, on the RTL and both gate-level netlists
    * - timing models without derates
-     - up to 0.581 ns of setup and 0.430 ns of hold optimism at the inputs,
+     - up to 0.575 ns of setup and 0.369 ns of hold optimism at the inputs,
        slow corner, as in the table above
    * - IR drop left for the chip
-     - 3.95 mV on VSS at 1.25 times the virus power
+     - 6.60 mV on VSS at 1.25 times the virus power

@@ -296,3 +296,58 @@ fast_1p32V_m40C. A dash means the stage did not produce the figure.
      - not run
      - 24 pins over slew, 31 over capacitance; 158 minutes at 4 threads
      - eco_2.rst
+   * - cts-5
+     - tree stage on route-6's placement, scripts in runs/cts_5_flow.patch
+     - clock tree and repair
+     - +0.003 at the tree stage
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 157 hold buffers; skew 0.568 ns, insertion 2.485 ns (flow estimate); 0.739 and 2.975 ns with the platform's clock RC
+     - cts_5.rst
+   * - route-6
+     - cc89536 (RTL of 559c364), 8 threads
+     - GDS
+     - -1.655 (sign-off's extraction method, scan held at 0)
+     - -1.655 (signoff-base)
+     - -36.3 (88 endpoints)
+     - -0.275 (slow)
+     - 0 after 8 extra rounds
+     - no marker (main rules)
+     - 5.96 m of wire; detailed route 32 minutes and two antenna rounds of 10
+     - route_6.rst
+   * - route-6 eco
+     - e789f62, on route-6
+     - first ECO round to GDS
+     - -1.333 (scan held at 0)
+     - \-
+     - -30.1 (68 endpoints)
+     - +0.008 (slow)
+     - \-
+     - \-
+     - 35 pins over slew, 20 over capacitance
+     - route_6.rst
+   * - route-6 eco2
+     - e789f62, on route-6 eco
+     - sizing-only second ECO round to GDS
+     - -1.520 (scan held at 0)
+     - -1.520 (signoff-3)
+     - -27.6 (47 endpoints, sign-off)
+     - -0.031 (slow, 3 endpoints)
+     - \-
+     - no marker (main rules)
+     - 0 pins over slew, 14 over capacitance; IR 1.16% VSS at 127.3 mW
+     - route_6.rst
+   * - route-6 eco3
+     - eb1180c, on route-6 eco2
+     - sizing-only third ECO round without repair_design, to GDS
+     - +0.024 (scan held at 0)
+     - +0.024 (signoff-4)
+     - 0.00
+     - -0.054 (slow, 1 endpoint)
+     - \-
+     - no marker (main rules)
+     - 0 pins over slew, 14 over capacitance; IR 1.16% VSS at 127.3 mW
+     - route_6.rst

@@ -65,3 +65,50 @@ branch grant-slot-two-entries and is not in this RTL.
 
 Not run on these changes: gate-level simulation and scan shift (they need a routed
 netlist), and the protocol models.
+
+Two-entry slot, second trial
+----------------------------
+
+The two registers merged because both registered the builder's ``dispatch_valid`` with the
+same reset. The flow manager's ``dispatch_seen`` is now an output, and the scheduler
+registers it (``report_valid <= dispatch_seen``), so each end of the crossing has its own
+register at its own end. The late, short and oversize flags wait one more cycle in the
+scheduler to stay in step, and the credit comes back a cycle later, so the third of three
+zero-length grants now dispatches 8 cycles after the first. The builders' slot and release
+registers are placed in rows over their burst pins and held through global placement
+(``flow/builder_bands.tcl``), and the placed-database check fails when one lies outside its
+band (it failed on a placed DEF with ``u_builder2.release_time[5]`` moved to y = 1,500 um).
+A fence region per builder made global placement diverge (GPL-0304).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Result
+   * - bench (``make sim``)
+     - 13 of 13; release gap 11 cycles on every channel
+   * - dispatch latency
+     - 10 cycles
+   * - coverage, mutants (function checks)
+     - 99.855% lines, 99.323% branches; 27 of 30, 20 of 20 control
+   * - four-state check
+     - XCHECK PASS
+   * - synthesis
+     - 113,156 cells, 60,179 buffers, 52,977 logic cells
+   * - placement at 4 threads (ideal clocks, slow)
+     - setup WNS -1.306 ns, TNS -6.57 ns; every changed crossing +4.15 ns or more;
+       984 slot and release registers at y = 367 to 473 um
+
+The placed misses run from the ingress to the crossbar (6 endpoints, -4.26 ns from
+``u_ingress.write_bank[2]`` to ``u_xbar.pair_write_data[1]``), inside builder 0 from its
+timebase sample through the release compare and the slot move (7 endpoints, -0.85 ns), in
+the flow manager's claim pick (3, -0.65 ns), the link manager (6, -0.72 ns) and the
+scheduler (2, -0.09 ns). The first group was not analysed. Paths from the ingress to the
+bank pair write data also led route-6's misses before its ECO (``runs/route_6.rst``), so
+that group is probably not the slot's own.
+The 20 um band allowance of the check was set from this run's legalisation. Not run:
+clock tree, routing and sign-off of this RTL.
+
+The change is kept as ``runs/slot_two_entries.patch``, written by ``git diff`` of the
+branch against the main line it was based on, and applies to the main line with
+``git apply``.
