@@ -276,8 +276,7 @@ reaches the samples with +2.86 ns.
      - the release gap case at the end of ``+test=short_grants``
        (``make sim TEST=release_gap`` runs it alone), which fails now with 16
        cycles on each channel; the fix is on the branch
-       grant-slot-two-entries, kept as ``runs/slot_two_entries.patch``, and
-       has not been routed
+       grant-slot-two-entries and has not been routed
    * - G2
      - The trial placement puts the slot, timebase sample, dispatch lead
        copy, release time and ``dispatch_valid`` of all four builders at y =

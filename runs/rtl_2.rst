@@ -110,5 +110,5 @@ The 20 um band allowance of the check was set from this run's legalisation. Not 
 clock tree, routing and sign-off of this RTL.
 
 The change is kept as ``runs/slot_two_entries.patch``, written by ``git diff`` of the
-branch against the main line it was based on, and applies to the main line with
-``git apply``.
+branch against its merge base with the main line (18d126b), and applies to the main line
+with ``git apply``.
