@@ -30,7 +30,11 @@ through its gate and macro clock buffer 0.39 ns after the register's, which the 
 allows, since the grant tables stay on the register tree and their hold is met with
 delay cells. Why this one endpoint, which the stage's repair had passed, lost 0.27 ns in
 the detailed placement, incremental route and antenna repair after it was not found.
-With the last round in the gate the question no longer holds up routing.
+With the last round in the gate the question no longer holds up routing. The same
+stage on route-5's database at 6 threads instead of 8 (a trial outside the flow, whose
+threads are pinned at 8) ended with hold at +0.029 ns and setup at +0.044 ns, so the loss
+depends on the thread count, which changes the repair's and the placer's choices. That
+trial was stopped in detailed routing, once the 8-thread flow had passed the gate.
 
 Detailed route
 --------------
