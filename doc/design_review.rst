@@ -267,16 +267,16 @@ reaches the samples with +2.86 ns.
        dispatch at 738, idle at 741, next dispatch at 745), so the
        specification is wrong that only zero-length grants see the gap.
      - minor
-     - Let the scheduler hand over the next grant while the one before it
-       still waits, with a two-grant slot and a credit of two, so that the
-       next grant has settled by the time the first is released. The report
-       then only drives the counters. The other way out is to state the
-       seven-cycle spacing in the release rule and latency limit of the
-       Interface document.
-     - the release gap case at the end of ``+test=short_grants``
-       (``make sim TEST=release_gap`` runs it alone), which fails now with 16
-       cycles on each channel; the fix is on the branch
-       grant-slot-two-entries and has not been routed
+     - Fixed as proposed. Each builder's slot has two entries and each
+       channel a credit of two, so the next grant lands while the one before
+       it waits. The release terms are formed from the grant that will be in
+       the release entry after the edge, and the dispatched grant's fields
+       move to their own registers at release, so the grant behind a
+       zero-length grant is dispatched in the next cycle. The report now only
+       returns the credit and drives the counters.
+     - ``+test=release_gap``, now in every bench run, with the first word 11
+       cycles after the release edge on each channel and 19 behind a run of
+       three zero-length grants, and ``+test=short_grants``
    * - G2
      - The trial placement puts the slot, timebase sample, dispatch lead
        copy, release time and ``dispatch_valid`` of all four builders at y =
@@ -296,14 +296,35 @@ reaches the samples with +2.86 ns.
        north and south registers in the routed layout. The same loss of
        1.6 ns here gives about -0.5 ns.
      - serious
-     - Send the slot's registered header flag (``slot_header``) to the flow
-       manager in place of ``dispatch_length``, whose header test is the only
-       use the flow manager makes of the length, so that the crossing carries
-       no logic. Keep each builder's slot and release registers in its south
-       band with a placement region, and let the placed-database check fail
-       when a builder's slot or timebase sample lies outside that band.
-     - Setup at placement and at sign-off (slow, ``func``), and the
-       placed-database check once it has the band rule
+     - Done as proposed and carried through both ways. The builder sends its
+       registered header flag and payload room, and the flow manager makes
+       the first claim itself from the registered dispatch. Every signal
+       between a builder and the flow manager now lands in a register with
+       no logic before it, including the continuation requests and the claim
+       response, which costs one cycle of latency (G3). Synthesis then merged
+       the flow manager's ``dispatch_seen`` with the scheduler's
+       ``report_valid``, because both registered the builder's
+       ``dispatch_valid`` and so computed the same function. The scheduler
+       now registers ``dispatch_seen`` instead, so each end has its own
+       register and the credit comes back a cycle later (a run of three
+       zero-length grants now dispatches its third grant eight cycles after
+       the first, not seven). The slot, copy, timebase sample, release and
+       dispatch registers of each builder are placed in rows over its burst
+       pins, just under the lowest banks, and held there through global
+       placement, because global placement's fence regions diverge on this
+       floorplan. At placement (slow, ideal clocks) they lie at y = 367 to
+       473 um, ``dispatch_seen`` has +4.15 ns, ``report_valid`` +5.81 ns,
+       the slot landing entry +5.67 ns and ``timebase`` into the samples
+       +1.83 ns, and setup TNS is -6.57 ns (-11.54 ns before, -1.95 ns with
+       the one-entry slot). Three paths of this change still miss. The claim
+       pick from ``channel_flow`` to ``read_op`` misses by 0.35 ns. Inside
+       each builder, the path from the timebase sample through the release
+       compare and the slot move to ``release_time`` misses by up to
+       0.245 ns, and would need the release terms of both entries
+       registered. The worst path of the design (-1.31 ns, ingress to
+       crossbar write data) is outside this change.
+     - Setup at placement (slow, ideal clocks); the release band rule of
+       the floorplan check; setup at sign-off not yet run on this RTL
    * - G3
      - The specification's dispatch latency budget adds up to 8 cycles, but
        the RTL takes 9 (``FIGURE dispatch_latency_cycles 9``). Traced in
@@ -315,5 +336,7 @@ reaches the samples with +2.86 ns.
        ``burstN_valid`` at 1713. That is 1 + 1 + 4 + 1 + 1 + 1 = 9 cycles,
        3 inside the limit.
      - minor
-     - The table is corrected to these six steps and 9 cycles.
-     - ``+test=latency``
+     - The table in the specification now follows the RTL step by step.
+       With the claim response registered in the builder (G2) the path takes
+       10 cycles, 2 inside the limit.
+     - ``+test=latency`` (``FIGURE dispatch_latency_cycles 10``)

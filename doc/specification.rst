@@ -70,62 +70,111 @@ in the south band, 1 mm and more away. We therefore move each grant south
 before it is due and release it beside its builder, so the dispatch needs no
 wire across the die.
 
-Each builder has a slot for the next grant of its channel. Whenever a slot is
-empty and its channel has a head grant, the scheduler pops the head into it.
-The pop and the head are both registers, so the grant crosses the die as a
-plain register-to-register transfer, and it normally does so while the builder
-is still busy with the grant before. The builder samples ``timebase`` itself
-(its pins are on the south edge) and releases the grant by the release rule of
-the Interface document. The release decision is registered as
-``dispatch_valid``, and the cycle in which it is high is the dispatch cycle.
+Each builder has a slot of two entries for the next grants of its channel. A
+channel has a credit of two with the scheduler, and whenever the credit is not
+used up and the channel has a head grant, the scheduler pops the head towards
+its builder. The pop and the head are both registers, so the grant crosses the
+die as a plain register-to-register transfer into the builder's landing entry,
+and it normally does so while the builder is still busy with the grant before.
+From there the grant moves on to the release entry as soon as that is free.
+The builder samples ``timebase`` itself (its pins are on the south edge) and
+releases the grant in the release entry by the release rule of the Interface
+document. The release decision is registered as ``dispatch_valid``, and the
+cycle in which it is high is the dispatch cycle.
 
 The registers that serve a waiting grant have their own clock gate, which is
-open only while the slot is full. In the first cycle of the wait they take the
+open while either entry holds a grant. In every open cycle they take the
 timebase and fresh copies of the dispatch lead and of the channel's enable bit, maximum
-burst length and pad byte. In the second they form the release time (dispatch
+burst length and pad byte. From these they form the release time (dispatch
 time less the dispatch lead) and the terms that the dispatch cycle needs (zero length,
 header present, payload room and oversize), so the dispatch cycle only selects
-registers. A grant can therefore be released from the third cycle after its
-slot loads. The gate also keeps the four builders' timebase samples and lead
+registers. The terms are formed from the grant that will sit in the release
+entry after the edge, so a grant that moves up from the landing entry has its
+terms at once. They count as settled once the copies have run for one cycle.
+A grant that lands in an empty slot can therefore be released from the third
+cycle after it lands, and a grant that moves up behind a released one from the
+next cycle. The gate also keeps the four builders' timebase samples and lead
 copies apart. With a free-running clock they would be identical registers, and
 synthesis would merge each set into one.
 
-The builder reports every release to the scheduler with three flags: late
-(the compare was not exactly zero), short (length below 8) and oversize
-(length above the channel's maximum burst length). The scheduler registers
-the report, which counts the grant and frees the slot. As an example, a grant
-dispatched in cycle t frees its slot in the scheduler at t + 2, the next head
-is popped at t + 3, and that grant can be dispatched at t + 7 at the earliest.
-A builder that has just taken a grant of 1 byte or more stays busy for longer
-than that, so only runs of zero-length grants see the gap, one dispatch every
-seven cycles.
+At release the builder copies the grant's flow, length, header flag, payload
+room and zero-length flag into its dispatch registers, which hold them until
+the next release. These feed its own dispatch logic and the flow manager, so
+the release entry is free to take the next grant at the same edge. A
+zero-length grant leaves the builder idle, and the grant behind it can be
+released in the cycle after the zero-length grant's dispatch cycle. Any other
+grant holds the next release until the builder is idle again, which for a grant
+of 1 to 7 bytes is three or four cycles after its dispatch.
 
-The slot holds the grant's flow and length, which go to the builder's own
-dispatch logic and to the flow manager as the dispatch fields. The next grant
-can only load after the scheduler has seen the release, so the fields are
-stable through the dispatch cycle.
+Every release is reported back to the scheduler, which counts the grant and
+returns its credit. The report is taken from the flow manager, which registers
+each ``dispatch_valid`` for its claim (Claim and header), and the scheduler
+registers it once more. The three flags come straight from the builder and
+wait a cycle in the scheduler to stay in step with the report: late (the
+compare was not exactly zero), short (length below 8) and oversize (length
+above the channel's maximum burst length).
+
+We take the report from the flow manager because a second register on the
+builder's ``dispatch_valid`` in the scheduler would compute exactly the same
+function as the flow manager's. Synthesis merged the two into one flop, which
+then had to serve the claim pick in the centre strip and the credit at the
+north edge. With the report taken from the flow manager's register, each end
+of the builder crossing has a register of its own, and the hop from the centre
+strip to the scheduler is a plain register-to-register transfer.
+
+As an example, a grant dispatched in cycle t is reported at t + 2, its credit
+is back at t + 3, the next head is popped at t + 4 and lands in the builder at
+t + 5. The grant that was already waiting behind the dispatched one does not
+wait for this round trip. Only a run of three or more zero-length grants still
+sees it, because the third lands after the first one's credit is back and is
+dispatched eight cycles after the first.
 
 Claim and header
 ----------------
 
-On dispatch the builder asks ``usmac_flow_mgr`` for a claim on the grant's
-flow. The claim is the smaller of the payload room (grant length less the
+On dispatch ``usmac_flow_mgr`` makes a claim on the grant's flow for the
+builder. The claim is the smaller of the payload room (grant length less the
 8-byte header) and the flow's queue depth at that moment. One read-modify-write
 of the flow's row returns the head position, the start-of-frame flag, the bytes
 left in the current frame, the sequence number and the depth after the claim.
 The same operation increments the sequence number and subtracts the claim from
 the depth.
 
-The builder sends its dispatch pulse with the flow and length to the flow
-manager and raises its claim in the cycle after the pulse, never in the same
-cycle, because the flow manager records the dispatch order from the dispatch
-pulses and needs that record before it sees the claim.
+The builders sit in the south band and the flow manager in the centre strip,
+about 0.9 mm away, so every signal between them goes from a register on one
+side to a register on the other with no logic in between:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Signal
+     - Use
+   * - ``dispatch_valid``, ``dispatch_flow``, ``dispatch_header``,
+       ``dispatch_room``
+     - the dispatch, registered in the flow manager, which makes the first
+       claim from it when the header flag is set
+   * - ``slot_flow``
+     - flow of the grant in the release entry, so that the flow manager can
+       look up its lock before the dispatch arrives
+   * - ``claim_valid``, ``claim_room``
+     - a one-cycle request for a continuation claim with its room, which the
+       flow manager holds until it is served
+   * - ``claim_resp_valid`` and the response fields
+     - the claim response, registered in the builder before any logic
+
+The flow manager can pick the first claim in the cycle after the dispatch
+cycle, from its own registers. It adds that cycle's dispatches to its record
+of the dispatch order as the youngest, lowest channel first, so the order is
+complete before any of those claims is served. The lock of the new claim's
+flow is looked up a cycle ahead from ``slot_flow``, since the dispatch itself
+arrives too late for that.
 
 The builder forms header word 0 (sequence number, pointer valid and pointer)
-from the response in the next cycle. The header leaves before the builder
-knows whether a continuation will bring more frames, so the pointer gives the
-first frame start that can fall in the segment rather than one that is known
-to be there. Word 1 (request and HCS) follows a cycle later, so the CRC-16
+from the registered response in the next cycle. The header leaves before the
+builder knows whether a continuation will bring more frames, so the pointer
+gives the first frame start that can fall in the segment rather than one that
+is known to be there. Word 1 (request and HCS) follows a cycle later, so the CRC-16
 stays off the path of the first burst word. Grants shorter than the header
 carry no segment and make no claim.
 
@@ -792,7 +841,9 @@ Dispatch latency
 ----------------
 
 The latency from the timebase to the first burst word is defined in the
-Interface document, with a limit of 12 cycles. The planned budget is:
+Interface document, with a limit of 12 cycles. Without contention it takes 10
+cycles, counted from the edge at which the builder samples the timebase value
+that meets the release rule:
 
 .. list-table::
    :header-rows: 1
@@ -800,21 +851,27 @@ Interface document, with a limit of 12 cycles. The planned budget is:
 
    * - Step
      - Cycles
-   * - timebase sample in the builder and release compare (``dispatch_valid``)
+   * - release compare, registered as ``dispatch_valid``
      - 1
-   * - claim raised, the cycle after the dispatch pulse
+   * - dispatch registered in the flow manager
      - 1
-   * - flow manager pick, flow table read, capture and update, with the claim
-       response back at the builder
+   * - claim pick, flow table read, capture and update, registered response
      - 4
+   * - response registered in the builder
+     - 1
    * - header word 0 formed
      - 1
    * - burst output register
      - 1
-   * - PHY samples ``burstN_valid``
+   * - ``burstN_valid`` sampled by the PHY
      - 1
    * - total
-     - 9
+     - 10
+
+The two registers at the ends of the builder to flow manager crossing cost a
+cycle each. A grant behind a zero-length grant due at the same time is
+dispatched one cycle later than the zero-length grant, so its first word comes
+11 cycles after the edge.
 
 Header word 0 holds the pointer and sequence number, and the HCS is only in
 word 1, which is what keeps the CRC out of this path. The grant deadline fixes
@@ -838,10 +895,14 @@ slow corner. The pad byte's stages went the other way, leaving one
 ``sg13g2_sdfrbpq_1`` to drive 830 um and over 400 fF. Now every signal
 between the scheduler and a builder crosses in one register-to-register hop
 with a whole cycle for the wire: the grant into the slot, the working copies
-into the builder's own copies, and the release report back to the scheduler.
-The dispatch pulse and fields go from the builder to the flow manager in the
-centre strip, about 0.9 mm, which is the distance that the claims already
-cover.
+into the builder's own copies, and the release flags back to the scheduler.
+The builders' signals to the flow manager in the centre strip, about 0.9 mm
+away, and the claim responses back cross the same way (Claim and header), and
+the release report goes on from the flow manager's register of the dispatch to
+the scheduler in one more such hop. The
+header test of the grant length used to be made in the flow manager on the
+builder's length field, which in a trial placement put a chain of 15 cells
+behind that wire.
 
 Floorplan
 =========
@@ -931,6 +992,31 @@ This places the crossbar, the builders and the pin band in one south-central
 region that is also farthest from the supply taps. Straps there must leave the
 Metal5 tracks to the crossbar, and the clock buffers that gather around it add
 to the hottest spot. The power grid answers this on TopMetal1.
+
+Release registers
+-----------------
+
+The registers that hold and release a builder's grants belong beside that
+builder: both slot entries, the copies of the dispatch lead, enable bit, maximum burst
+length and pad byte, the timebase sample, the release time and release terms,
+and the dispatch registers (``dispatch_valid`` and the fields it carries). The
+slot entries and the copies are the landing registers of register-to-register
+crossings from the north edge, and nothing in their logic ties them to either
+end of the wire. In the trial placements the placer put them up near the grant
+intake, at y = 915 to 1,705 um, and the release and dispatch registers went
+with them, so ``timebase`` crossed the die to the samples and the dispatch
+fields drove logic across it.
+
+The placement stage therefore puts each builder's set in rows at half density
+directly over its burst pins, just under the 20 um halo of the lowest banks,
+and holds them there through global placement. With 246 registers and 3
+clock gates a builder over the 347 um span of its burst pins, this takes 26
+rows, from y = 378 um to 476 um. They are free again for repair and
+legalisation, which in the first placement moved the ones at the ends of a
+row up to 19 um sideways. We first tried a fence region per builder, but
+global placement diverged at its first iteration with those regions
+(GPL-0304). The floorplan check fails when one of these registers lies above
+the lowest banks or more than 20 um outside its builder's burst pin span.
 
 Power grid
 ==========

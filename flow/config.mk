@@ -68,8 +68,11 @@ export POST_PDN_TCL = flow/pdn_taps.tcl
 export PLACE_DENSITY = 0.60
 export USMAC_SCAN_CHAINS = 16
 export USMAC_SCAN_REGISTER_CHAINS = 1
+# The builders' release registers are placed in their bands before the coarse placement that orders the scan chains
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/builder_bands.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = flow/tie_place.tcl
+export PRE_RESIZE_TCL = flow/builder_bands_release.tcl
 export POST_DETAIL_PLACE_TCL = flow/ir_estimate.tcl
 
 # Clock tree

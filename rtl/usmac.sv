@@ -145,8 +145,11 @@ module usmac
   logic [3:0] head_pop;
   logic [3:0] builder_idle;
   logic [3:0] dispatch_valid;
+  logic [3:0] dispatch_seen;
+  logic [3:0][5:0] slot_flow;
   logic [3:0][5:0] dispatch_flow;
-  logic [3:0][15:0] dispatch_length;
+  logic [3:0] dispatch_header;
+  logic [3:0][15:0] dispatch_room;
   logic [3:0] dispatch_late;
   logic [3:0] dispatch_short;
   logic [3:0] dispatch_oversize;
@@ -183,7 +186,7 @@ module usmac
     .timebase_sample(timebase_sample),
     .head_valid(head_valid),
     .head_pop(head_pop),
-    .dispatch_valid(dispatch_valid),
+    .dispatch_seen(dispatch_seen),
     .dispatch_late(dispatch_late),
     .dispatch_short(dispatch_short),
     .dispatch_oversize(dispatch_oversize),
@@ -203,9 +206,6 @@ module usmac
 
   // Builder side of the queue core
   logic [3:0] claim_valid;
-  logic [3:0] claim_ready;
-  logic [3:0] claim_continue;
-  logic [3:0][FLOW_BITS-1:0] claim_flow;
   logic [3:0][15:0] claim_room;
   logic [3:0] claim_resp_valid;
   logic [15:0] claim_resp_bytes;
@@ -251,17 +251,16 @@ module usmac
     .enable(channel_enable[0]),
     .max_burst(max_burst[0]),
     .pad_byte(pad_byte[0]),
+    .slot_flow(slot_flow[0]),
     .dispatch_valid(dispatch_valid[0]),
     .dispatch_flow(dispatch_flow[0]),
-    .dispatch_length(dispatch_length[0]),
+    .dispatch_header(dispatch_header[0]),
+    .dispatch_room(dispatch_room[0]),
     .dispatch_late(dispatch_late[0]),
     .dispatch_short(dispatch_short[0]),
     .dispatch_oversize(dispatch_oversize[0]),
     .idle(builder_idle[0]),
     .claim_valid(claim_valid[0]),
-    .claim_ready(claim_ready[0]),
-    .claim_continue(claim_continue[0]),
-    .claim_flow(claim_flow[0]),
     .claim_room(claim_room[0]),
     .claim_resp_valid(claim_resp_valid[0]),
     .claim_resp_bytes(claim_resp_bytes),
@@ -307,17 +306,16 @@ module usmac
     .enable(channel_enable[1]),
     .max_burst(max_burst[1]),
     .pad_byte(pad_byte[1]),
+    .slot_flow(slot_flow[1]),
     .dispatch_valid(dispatch_valid[1]),
     .dispatch_flow(dispatch_flow[1]),
-    .dispatch_length(dispatch_length[1]),
+    .dispatch_header(dispatch_header[1]),
+    .dispatch_room(dispatch_room[1]),
     .dispatch_late(dispatch_late[1]),
     .dispatch_short(dispatch_short[1]),
     .dispatch_oversize(dispatch_oversize[1]),
     .idle(builder_idle[1]),
     .claim_valid(claim_valid[1]),
-    .claim_ready(claim_ready[1]),
-    .claim_continue(claim_continue[1]),
-    .claim_flow(claim_flow[1]),
     .claim_room(claim_room[1]),
     .claim_resp_valid(claim_resp_valid[1]),
     .claim_resp_bytes(claim_resp_bytes),
@@ -363,17 +361,16 @@ module usmac
     .enable(channel_enable[2]),
     .max_burst(max_burst[2]),
     .pad_byte(pad_byte[2]),
+    .slot_flow(slot_flow[2]),
     .dispatch_valid(dispatch_valid[2]),
     .dispatch_flow(dispatch_flow[2]),
-    .dispatch_length(dispatch_length[2]),
+    .dispatch_header(dispatch_header[2]),
+    .dispatch_room(dispatch_room[2]),
     .dispatch_late(dispatch_late[2]),
     .dispatch_short(dispatch_short[2]),
     .dispatch_oversize(dispatch_oversize[2]),
     .idle(builder_idle[2]),
     .claim_valid(claim_valid[2]),
-    .claim_ready(claim_ready[2]),
-    .claim_continue(claim_continue[2]),
-    .claim_flow(claim_flow[2]),
     .claim_room(claim_room[2]),
     .claim_resp_valid(claim_resp_valid[2]),
     .claim_resp_bytes(claim_resp_bytes),
@@ -419,17 +416,16 @@ module usmac
     .enable(channel_enable[3]),
     .max_burst(max_burst[3]),
     .pad_byte(pad_byte[3]),
+    .slot_flow(slot_flow[3]),
     .dispatch_valid(dispatch_valid[3]),
     .dispatch_flow(dispatch_flow[3]),
-    .dispatch_length(dispatch_length[3]),
+    .dispatch_header(dispatch_header[3]),
+    .dispatch_room(dispatch_room[3]),
     .dispatch_late(dispatch_late[3]),
     .dispatch_short(dispatch_short[3]),
     .dispatch_oversize(dispatch_oversize[3]),
     .idle(builder_idle[3]),
     .claim_valid(claim_valid[3]),
-    .claim_ready(claim_ready[3]),
-    .claim_continue(claim_continue[3]),
-    .claim_flow(claim_flow[3]),
     .claim_room(claim_room[3]),
     .claim_resp_valid(claim_resp_valid[3]),
     .claim_resp_bytes(claim_resp_bytes),
@@ -587,9 +583,12 @@ module usmac
     .scan_en(scan_en),
     .test_mode(test_mode),
     .init_done(flow_init_done),
+    .slot_flow(slot_flow),
     .dispatch_valid(dispatch_valid),
     .dispatch_flow(dispatch_flow),
-    .dispatch_length(dispatch_length),
+    .dispatch_header(dispatch_header),
+    .dispatch_room(dispatch_room),
+    .dispatch_seen(dispatch_seen),
     .append_valid(append_valid),
     .append_ready(append_ready),
     .append_flow(append_flow),
@@ -597,9 +596,6 @@ module usmac
     .append_last(append_last),
     .append_length(append_length),
     .claim_valid(claim_valid),
-    .claim_ready(claim_ready),
-    .claim_continue(claim_continue),
-    .claim_flow(claim_flow),
     .claim_room(claim_room),
     .claim_resp_valid(claim_resp_valid),
     .claim_resp_bytes(claim_resp_bytes),

@@ -1,10 +1,11 @@
-// Segment builder of one upstream channel. The next grant of the channel waits in a slot here
-// and is released when the channel is enabled, the builder is idle and our own sample of the
-// timebase has reached the dispatch time less the dispatch lead. On dispatch it claims bytes of the
-// grant's flow, forms the 8-byte header from the claim response, and walks the claimed cells by
-// their descriptors, packing their bytes densely into the staging FIFO. The fill stage sends
-// header, data and then pad bytes until exactly the grant's length has gone, claiming again
-// while room is left, and once the queue has run dry it polls the flow every 32 pad words.
+// Segment builder of one upstream channel. The next two grants of the channel wait in a slot
+// here, and the older one is released when the channel is enabled, the builder is idle and our
+// own sample of the timebase has reached the dispatch time less the dispatch lead. On dispatch the flow
+// manager claims bytes of the grant's flow for us. We form the 8-byte header from the claim
+// response, and walk the claimed cells by their descriptors, packing their bytes densely into
+// the staging FIFO. The fill stage sends header, data and then pad bytes until exactly the
+// grant's length has gone, claiming again while room is left, and once the queue has run dry
+// it polls the flow every 32 pad words.
 module usmac_builder
   import usmac_pkg::BANK_BITS, usmac_pkg::BANK_READ_LATENCY;
   import usmac_pkg::LEAD_RESET, usmac_pkg::MAX_BURST_RESET, usmac_pkg::PAD_BYTE_RESET;
@@ -28,18 +29,17 @@ module usmac_builder
   input  logic [13:0] max_burst,
   input  logic [7:0] pad_byte,
 
+  output flow_t slot_flow,
   output logic dispatch_valid,
   output flow_t dispatch_flow,
-  output logic [15:0] dispatch_length,
+  output logic dispatch_header,
+  output logic [15:0] dispatch_room,
   output logic dispatch_late,
   output logic dispatch_short,
   output logic dispatch_oversize,
   output logic idle,
 
   output logic claim_valid,
-  input  logic claim_ready,
-  output logic claim_continue,
-  output flow_t claim_flow,
   output logic [15:0] claim_room,
   input  logic claim_resp_valid,
   input  logic [15:0] claim_resp_bytes,
@@ -158,30 +158,55 @@ module usmac_builder
   );
 
   // Grant slot
-  // The load is the scheduler's head pop and the grant is the grant intake's head register,
-  // so the slot takes a plain register-to-register transfer from the north edge.
+  // A grant from the scheduler always lands in the next entry, whose load is the scheduler's
+  // head pop and whose data is the intake's head register, so the crossing from the north edge
+  // is register to register. It moves on to the slot entry as soon as that is free.
+  logic next_clk;
   logic slot_clk;
+  logic next_valid;
+  logic slot_valid;
+  logic promote;
+  flow_t next_flow;
+  logic [23:0] next_time;
+  logic [15:0] next_length;
   logic [23:0] slot_time;
+  logic [15:0] slot_length;
+  logic release_go;
+
+  assign promote = next_valid && (!slot_valid || release_go);
+
+  usmac_clock_gate u_next_gate (
+    .clk       (clk),
+    .enable    (next_load),
+    .scan_en   (scan_en),
+    .gated_clk (next_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
+    {next_flow, next_time, next_length} <= next_grant;
+  end
 
   usmac_clock_gate u_slot_gate (
     .clk       (clk),
-    .enable    (next_load),
+    .enable    (promote),
     .scan_en   (scan_en),
     .gated_clk (slot_clk)
   );
 
   always_ff @(posedge slot_clk) begin
-    {dispatch_flow, slot_time, dispatch_length} <= next_grant;
+    slot_flow <= next_flow;
+    slot_time <= next_time;
+    slot_length <= next_length;
   end
 
   // Waiting grant
-  // These registers run only while a grant waits in the slot. That keeps the four builders'
-  // timebase samples and lead copies apart, which synthesis would otherwise merge into one
-  // register each, wherever the placer put it. The copies of the scheduler's working copies
-  // are refreshed in the first cycle of the wait and the release terms in the second.
+  // These registers run only while a grant waits. That keeps the four builders' timebase
+  // samples and lead copies apart, which synthesis would otherwise merge into one register
+  // each, wherever the placer put it. The release terms are formed from the entry that will
+  // be in the slot after the edge, so a grant that moves up has its terms at once, and they
+  // count as settled once the copies of the scheduler's working copies have run for a cycle.
   logic wait_clk;
-  logic slot_valid;
-  logic slot_copied;
+  logic copies_fresh;
   logic slot_settled;
   logic [15:0] lead_copy;
   logic enable_copy;
@@ -193,10 +218,12 @@ module usmac_builder
   logic slot_empty;
   logic slot_header;
   logic [15:0] slot_room;
+  logic [23:0] term_time;
+  logic [15:0] term_length;
 
   usmac_clock_gate u_wait_gate (
     .clk       (clk),
-    .enable    (slot_valid),
+    .enable    (slot_valid || next_valid),
     .scan_en   (scan_en),
     .gated_clk (wait_clk)
   );
@@ -215,46 +242,65 @@ module usmac_builder
     end
   end
 
-  // The dispatch cycle only selects these registers
+  assign term_time = promote ? next_time : slot_time;
+  assign term_length = promote ? next_length : slot_length;
+
   always_ff @(posedge wait_clk) begin
     timebase_sample <= timebase;
-    release_time <= slot_time - {8'd0, lead_copy};
-    slot_oversize <= dispatch_length > {2'd0, max_burst_copy};
-    slot_empty <= dispatch_length == '0;
-    slot_header <= dispatch_length[15:3] != '0;
-    slot_room <= dispatch_length - 16'd8;
+    release_time <= term_time - {8'd0, lead_copy};
+    slot_oversize <= term_length > {2'd0, max_burst_copy};
+    slot_empty <= term_length == '0;
+    slot_header <= term_length[15:3] != '0;
+    slot_room <= term_length - 16'd8;
   end
 
   // Release
-  // The slot's fields serve as the dispatch fields, because the next grant cannot arrive
-  // before the scheduler has seen this release.
+  // A zero-length grant leaves the builder idle, so the grant behind it may go in the next
+  // cycle. Any other dispatch holds the release until idle has fallen.
   logic [23:0] time_difference;
-  logic release_go;
+  logic dispatch_empty;
+  logic [15:0] dispatch_length;
 
   assign time_difference = timebase_sample - release_time;
-  assign release_go = slot_settled && enable_copy && idle && !time_difference[23];
+  assign release_go = slot_settled && enable_copy && idle && (!dispatch_valid || dispatch_empty)
+                      && !time_difference[23];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      next_valid <= 1'b0;
       slot_valid <= 1'b0;
-      slot_copied <= 1'b0;
+      copies_fresh <= 1'b0;
       slot_settled <= 1'b0;
       dispatch_valid <= 1'b0;
       dispatch_late <= 1'b0;
       dispatch_short <= 1'b0;
       dispatch_oversize <= 1'b0;
     end else begin
-      if (next_load) begin
-        slot_valid <= 1'b1;
-      end else if (release_go) begin
-        slot_valid <= 1'b0;
-      end
-      slot_copied <= slot_valid && !release_go;
-      slot_settled <= slot_copied && !release_go;
+      next_valid <= next_load || (next_valid && !promote);
+      slot_valid <= promote || (slot_valid && !release_go);
+      copies_fresh <= slot_valid || next_valid;
+      slot_settled <= (promote || (slot_valid && !release_go)) && copies_fresh;
       dispatch_valid <= release_go;
       dispatch_late <= release_go && (time_difference != '0);
       dispatch_short <= release_go && !slot_header;
       dispatch_oversize <= release_go && slot_oversize;
+    end
+  end
+
+  // Dispatched grant, held until the next release
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dispatch_flow <= '0;
+      dispatch_length <= '0;
+      dispatch_empty <= 1'b1;
+      dispatch_header <= 1'b0;
+      dispatch_room <= '0;
+    end else if (release_go) begin
+      dispatch_flow <= slot_flow;
+      dispatch_length <= slot_length;
+      dispatch_empty <= slot_empty;
+      dispatch_header <= slot_header;
+      dispatch_room <= slot_room;
     end
   end
 
@@ -264,7 +310,7 @@ module usmac_builder
     if (!rst_n) begin
       idle <= 1'b1;
     end else if (dispatch_valid) begin
-      idle <= slot_empty;
+      idle <= dispatch_empty;
     end else if ((fill_state == FILL_IDLE) && !walk_busy && (free_reserved == '0)) begin
       idle <= 1'b1;
     end
@@ -272,11 +318,44 @@ module usmac_builder
 
   assign seg_active = !idle;
 
+  // Claim response
+  // The response comes from the centre strip and is registered here before any logic.
+  logic response_valid;
+  logic [15:0] response_bytes;
+  cell_t response_cell;
+  logic [5:0] response_offset;
+  logic response_sof;
+  logic [10:0] response_left;
+  logic [12:0] response_seq;
+  logic [14:0] response_depth;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      response_valid <= 1'b0;
+    end else begin
+      response_valid <= claim_resp_valid;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    response_bytes <= claim_resp_bytes;
+    response_cell <= claim_resp_cell;
+    response_offset <= claim_resp_offset;
+    response_sof <= claim_resp_sof;
+    response_left <= claim_resp_left;
+    response_seq <= claim_resp_seq;
+    response_depth <= claim_resp_depth;
+  end
+
   // Claims
+  // The flow manager makes the first claim of a segment itself from the dispatch. We ask only
+  // for continuations, each with a one-cycle claim_valid, and it holds the request until its turn.
   // A continuation goes out once the last claimed word has been requested. The staged entries
   // then cover its round trip, and frames queued meanwhile can still join the segment.
   // After a continuation has come back empty, the next one waits for 32 pad words, which
   // keeps the polls of four builders to a small share of the flow table's port.
+  logic claim_continue;
+
   assign fetch_idle = !desc_busy && (walk_left == '0) && (cell_count == '0) && !current_valid;
   assign poll_due = queue_dry && pad_words[5] && (fill_state == FILL_BODY) && (grant_left[15:2] != '0);
   assign continue_wanted = !claims_done && !claim_waiting && (fill_state != FILL_CLAIM)
@@ -287,30 +366,25 @@ module usmac_builder
     if (!rst_n) begin
       claim_valid <= 1'b0;
       claim_continue <= 1'b0;
-      claim_flow <= '0;
       claim_room <= '0;
       claim_waiting <= 1'b0;
       claims_done <= 1'b1;
       queue_dry <= 1'b0;
       room_left <= '0;
     end else if (dispatch_valid) begin
-      claim_valid <= slot_header;
+      claim_valid <= 1'b0;
       claim_continue <= 1'b0;
-      claim_flow <= dispatch_flow;
-      claim_room <= slot_header ? slot_room : '0;
-      claim_waiting <= slot_header;
-      claims_done <= !slot_header;
+      claim_room <= dispatch_header ? dispatch_room : '0;
+      claim_waiting <= dispatch_header;
+      claims_done <= !dispatch_header;
       queue_dry <= 1'b0;
-      room_left <= slot_header ? slot_room : '0;
+      room_left <= dispatch_header ? dispatch_room : '0;
     end else begin
-      if (claim_valid && claim_ready) begin
-        claim_valid <= 1'b0;
-      end
+      claim_valid <= start_continue;
 
       // A poll asks for all that is left of the grant. Nothing is staged then and no pad
       // word goes out until the response, so the room is exact.
       if (start_continue) begin
-        claim_valid <= 1'b1;
         claim_continue <= 1'b1;
         claim_room <= queue_dry ? grant_left : room_left;
         claim_waiting <= 1'b1;
@@ -319,11 +393,11 @@ module usmac_builder
         end
       end
 
-      if (claim_resp_valid) begin
+      if (response_valid) begin
         claim_waiting <= 1'b0;
-        room_left <= room_left - claim_resp_bytes;
-        queue_dry <= claim_continue && (claim_resp_bytes == '0);
-        if (claim_resp_bytes == room_left) begin
+        room_left <= room_left - response_bytes;
+        queue_dry <= claim_continue && (response_bytes == '0);
+        if (response_bytes == room_left) begin
           claims_done <= 1'b1;
         end
       end
@@ -338,7 +412,7 @@ module usmac_builder
   logic [15:0] header_check;
   logic [15:0] first_pointer;
 
-  assign first_pointer = claim_resp_sof ? 16'd0 : {5'd0, claim_resp_left};
+  assign first_pointer = response_sof ? 16'd0 : {5'd0, response_left};
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -346,11 +420,11 @@ module usmac_builder
       header_pointer_valid <= 1'b0;
       header_pointer <= '0;
       header_request <= '0;
-    end else if (claim_resp_valid && (fill_state == FILL_CLAIM)) begin
-      header_seq <= claim_resp_seq;
+    end else if (response_valid && (fill_state == FILL_CLAIM)) begin
+      header_seq <= response_seq;
       header_pointer_valid <= first_pointer < claim_room;
       header_pointer <= (first_pointer < claim_room) ? first_pointer : 16'd0;
-      header_request <= {1'b0, claim_resp_depth};
+      header_request <= {1'b0, response_depth};
     end
   end
 
@@ -435,10 +509,10 @@ module usmac_builder
       desc_cell <= '0;
       desc_busy <= 1'b0;
     end else begin
-      if (claim_resp_valid) begin
-        walk_left <= claim_resp_bytes;
-        walk_cell <= claim_resp_cell;
-        walk_offset <= claim_resp_offset;
+      if (response_valid) begin
+        walk_left <= response_bytes;
+        walk_cell <= response_cell;
+        walk_offset <= response_offset;
       end else if (descriptor_valid) begin
         walk_left <= ends_inside ? 16'd0 : walk_base - {10'd0, descriptor_count};
         walk_cell <= descriptor_next;
@@ -723,7 +797,7 @@ module usmac_builder
   assign emit_data = fill_emit && (fill_state == FILL_BODY) && (data_left != '0);
   assign stage_pop = emit_data && (stage_half || (data_left <= 16'd4));
   assign last_word = grant_left[15:3] == '0 && grant_left[2:0] <= 3'd4;
-  assign claimed_bytes = claim_resp_valid ? claim_resp_bytes : 16'd0;
+  assign claimed_bytes = response_valid ? response_bytes : 16'd0;
 
   // Both sums are formed ahead of the late emit decision, which only selects one.
   logic [15:0] data_left_held;
@@ -770,15 +844,15 @@ module usmac_builder
       stage_half <= 1'b0;
       segment_pad <= pad_copy;
       pad_words <= '0;
-      if (slot_empty) begin
+      if (dispatch_empty) begin
         fill_state <= FILL_IDLE;
-      end else if (slot_header) begin
+      end else if (dispatch_header) begin
         fill_state <= FILL_CLAIM;
       end else begin
         fill_state <= FILL_BODY;
       end
     end else begin
-      if (fill_state == FILL_CLAIM && claim_resp_valid) begin
+      if (fill_state == FILL_CLAIM && response_valid) begin
         fill_state <= FILL_HEADER0;
       end
 
@@ -795,7 +869,7 @@ module usmac_builder
 
       data_left <= emit_data ? data_left_emitted : data_left_held;
 
-      if (claim_resp_valid) begin
+      if (response_valid) begin
         pad_words <= '0;
       end else if (fill_emit && (fill_state == FILL_BODY) && (data_left == '0)) begin
         pad_words <= pad_words + 6'd1;
@@ -865,7 +939,7 @@ module usmac_builder
     if (!rst_n) begin
       response_recent <= 1'b0;
     end else begin
-      response_recent <= claim_resp_valid;
+      response_recent <= response_valid;
     end
   end
 
@@ -919,9 +993,9 @@ module usmac_builder
   // Interface checks
   assert property (@(posedge clk) disable iff (!rst_n) !dispatch_valid || idle)
     else $error("builder %0d: dispatch while a segment is in progress", CHANNEL);
-  assert property (@(posedge clk) disable iff (!rst_n) !next_load || !slot_valid)
+  assert property (@(posedge clk) disable iff (!rst_n) !next_load || !next_valid || promote)
     else $error("builder %0d: grant loaded into a full slot", CHANNEL);
-  assert property (@(posedge clk) disable iff (!rst_n) !claim_resp_valid || claim_waiting)
+  assert property (@(posedge clk) disable iff (!rst_n) !response_valid || claim_waiting)
     else $error("builder %0d: claim response without a claim", CHANNEL);
   assert property (@(posedge clk) disable iff (!rst_n) !desc_resp_valid || desc_busy)
     else $error("builder %0d: descriptor response without a request", CHANNEL);

@@ -3,7 +3,9 @@
 // cycles apart but never exactly three, so that a read never meets a write, and the one
 // result still on its way to the macro is forwarded. Claims of one flow are served in
 // dispatch order, and a claim that leaves data behind locks the flow until the walk engine
-// writes the new head back.
+// writes the new head back. The first claim of a segment is made here from the builder's
+// dispatch, and every signal from a builder is registered on arrival. The registered dispatch
+// also goes on to the scheduler as the release report.
 module usmac_flow_mgr
   import usmac_pkg::*;
 (
@@ -13,9 +15,12 @@ module usmac_flow_mgr
   input  logic test_mode,
   output logic init_done,
 
+  input  logic [CHANNELS-1:0][FLOW_BITS-1:0] slot_flow,
   input  logic [CHANNELS-1:0] dispatch_valid,
   input  logic [CHANNELS-1:0][FLOW_BITS-1:0] dispatch_flow,
-  input  logic [CHANNELS-1:0][15:0] dispatch_length,
+  input  logic [CHANNELS-1:0] dispatch_header,
+  input  logic [CHANNELS-1:0][15:0] dispatch_room,
+  output logic [CHANNELS-1:0] dispatch_seen,
 
   input  logic append_valid,
   output logic append_ready,
@@ -25,9 +30,6 @@ module usmac_flow_mgr
   input  logic [10:0] append_length,
 
   input  logic [CHANNELS-1:0] claim_valid,
-  output logic [CHANNELS-1:0] claim_ready,
-  input  logic [CHANNELS-1:0] claim_continue,
-  input  logic [CHANNELS-1:0][FLOW_BITS-1:0] claim_flow,
   input  logic [CHANNELS-1:0][15:0] claim_room,
   output logic [CHANNELS-1:0] claim_resp_valid,
   output logic [15:0] claim_resp_bytes,
@@ -98,47 +100,88 @@ module usmac_flow_mgr
     end
   end
 
-  // Dispatch order
-  logic [CHANNELS-1:0] outstanding;
-  logic [CHANNELS-1:0][FLOW_BITS-1:0] outstanding_flow;
-  logic [CHANNELS-1:0][CHANNELS-1:0] older;
-  logic [FLOWS-1:0][CHANNEL_BITS-1:0] newest;
-  logic [CHANNELS-1:0] header_dispatch;
-  logic [CHANNELS-1:0] claim_taken;
+  // Builder crossing
+  // The builders sit in the south band, so nothing from them drives logic before a register
+  // here. A builder holds its dispatch flow and room until its next release and its claim
+  // room until its next claim, so those are sampled in every cycle. The scheduler takes its
+  // release reports from dispatch_seen.
+  logic [CHANNELS-1:0] header_seen;
+  logic [CHANNELS-1:0] continue_seen;
+  logic [CHANNELS-1:0][FLOW_BITS-1:0] channel_flow;
+  logic [CHANNELS-1:0][FLOW_BITS-1:0] slot_flow_seen;
+  logic [CHANNELS-1:0][15:0] first_room;
+  logic [CHANNELS-1:0][15:0] continue_room;
 
-  // Only a grant with a header makes a claim
-  always_comb begin
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-      header_dispatch[channel] = dispatch_valid[channel] && (dispatch_length[channel][15:3] != '0);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dispatch_seen <= '0;
+      header_seen <= '0;
+      continue_seen <= '0;
+      channel_flow <= '0;
+      slot_flow_seen <= '0;
+    end else begin
+      dispatch_seen <= dispatch_valid;
+      header_seen <= dispatch_header;
+      continue_seen <= claim_valid;
+      channel_flow <= dispatch_flow;
+      slot_flow_seen <= slot_flow;
     end
   end
 
-  // A channel that dispatches becomes the youngest. Same-cycle dispatches are ordered
-  // by channel number, lowest first.
+  always_ff @(posedge clk) begin
+    first_room <= dispatch_room;
+    continue_room <= claim_room;
+  end
+
+  // Dispatch order
+  // A first claim waits from the cycle its dispatch arrives until it is taken. The order
+  // among waiting first claims is the registered order with this cycle's arrivals added as
+  // the youngest, lowest channel first.
+  logic [CHANNELS-1:0] first_new;
+  logic [CHANNELS-1:0] first_waiting;
+  logic [CHANNELS-1:0] outstanding;
+  logic [CHANNELS-1:0][CHANNELS-1:0] older;
+  logic [CHANNELS-1:0][CHANNELS-1:0] older_now;
+  logic [FLOWS-1:0][CHANNEL_BITS-1:0] newest;
+  logic [CHANNELS-1:0] claim_taken;
+  logic [CHANNELS-1:0] continue_taken;
+  logic [CHANNELS-1:0] continue_waiting;
+  logic [CHANNELS-1:0] continue_held;
+  logic [CHANNELS-1:0] claim_request;
+  logic [CHANNELS-1:0][15:0] request_room;
+
+  assign first_new = dispatch_seen & header_seen;
+  assign first_waiting = outstanding | first_new;
+  assign continue_waiting = continue_held | continue_seen;
+  assign claim_request = first_waiting | continue_waiting;
+
+  always_comb begin
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      request_room[channel] = first_waiting[channel] ? first_room[channel] : continue_room[channel];
+      for (int other = 0; other < CHANNELS; other++) begin
+        if (other == channel) begin
+          older_now[other][channel] = 1'b0;
+        end else if (first_new[channel]) begin
+          older_now[other][channel] = first_new[other] ? (other < channel) : outstanding[other];
+        end else begin
+          older_now[other][channel] = !first_new[other] && older[other][channel];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       outstanding <= '0;
-      outstanding_flow <= '0;
       older <= '0;
+      continue_held <= '0;
       newest <= '0;
     end else begin
+      outstanding <= first_waiting & ~claim_taken;
+      older <= older_now;
+      continue_held <= continue_waiting & ~continue_taken;
       for (int channel = 0; channel < CHANNELS; channel++) begin
-        if (header_dispatch[channel]) begin
-          outstanding[channel] <= 1'b1;
-          outstanding_flow[channel] <= dispatch_flow[channel];
-          for (int other = 0; other < CHANNELS; other++) begin
-            if (other != channel) begin
-              older[other][channel] <= header_dispatch[other] ? (other < channel) : outstanding[other];
-              older[channel][other] <= header_dispatch[other] && (channel < other);
-            end
-          end
-        end else if (claim_taken[channel]) begin
-          outstanding[channel] <= 1'b0;
-        end
-      end
-
-      for (int channel = 0; channel < CHANNELS; channel++) begin
-        if (dispatch_valid[channel]) newest[dispatch_flow[channel]] <= CHANNEL_BITS'(channel);
+        if (dispatch_seen[channel]) newest[channel_flow[channel]] <= CHANNEL_BITS'(channel);
       end
     end
   end
@@ -167,10 +210,13 @@ module usmac_flow_mgr
     end
   end
 
-  // Lock of each channel's claim flow, looked up a cycle ahead. A builder loads claim_flow
-  // from the same dispatch pulse that we see here, so the flow is known one edge before any
-  // claim can ask, and the 64-way select stays off the claim pick.
+  // Lock of each channel's claim flow, looked up a cycle ahead so that the 64-way select stays
+  // off the claim pick. A first claim arrives in the cycle after its dispatch, too late for a
+  // lookup of its own flow, so the flow of each builder's waiting grant is looked up as well
+  // and serves in that first cycle.
   logic [FLOWS-1:0] locked_next;
+  logic [CHANNELS-1:0] slot_locked;
+  logic [CHANNELS-1:0] segment_locked;
   logic [CHANNELS-1:0] claim_locked;
 
   always_comb begin
@@ -181,14 +227,17 @@ module usmac_flow_mgr
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      claim_locked <= '0;
+      slot_locked <= '0;
+      segment_locked <= '0;
     end else begin
       for (int channel = 0; channel < CHANNELS; channel++) begin
-        claim_locked[channel] <= locked_next[dispatch_valid[channel] ? dispatch_flow[channel]
-                                                                      : claim_flow[channel]];
+        slot_locked[channel] <= locked_next[slot_flow_seen[channel]];
+        segment_locked[channel] <= locked_next[channel_flow[channel]];
       end
     end
   end
+
+  assign claim_locked = (dispatch_seen & slot_locked) | (~dispatch_seen & segment_locked);
 
   // Walk state of each channel as the claim pick sees it: our own walk start at once, the
   // link manager's walk_busy from a register. The end of a walk is therefore seen a cycle
@@ -240,18 +289,18 @@ module usmac_flow_mgr
     for (int channel = 0; channel < CHANNELS; channel++) begin
       waits_in_order = 1'b0;
       for (int other = 0; other < CHANNELS; other++) begin
-        if (other != channel && outstanding[other] && older[other][channel]
-            && (outstanding_flow[other] == claim_flow[channel])) begin
+        if (other != channel && first_waiting[other] && older_now[other][channel]
+            && (channel_flow[other] == channel_flow[channel])) begin
           waits_in_order = 1'b1;
         end
       end
-      claim_open[channel] = claim_valid[channel] && !walk_held[channel]
+      claim_open[channel] = claim_request[channel] && !walk_held[channel]
                             && !claim_locked[channel]
-                            && !(lock_set_delayed && (lock_flow_delayed == claim_flow[channel]))
+                            && !(lock_set_delayed && (lock_flow_delayed == channel_flow[channel]))
                             && !(wait_valid && (read_op.kind == OP_CLAIM)
-                                 && (read_op.flow == claim_flow[channel]));
-      first_eligible[channel] = claim_open[channel] && !claim_continue[channel] && !waits_in_order;
-      continue_eligible[channel] = claim_open[channel] && claim_continue[channel];
+                                 && (read_op.flow == channel_flow[channel]));
+      first_eligible[channel] = claim_open[channel] && first_waiting[channel] && !waits_in_order;
+      continue_eligible[channel] = claim_open[channel] && !first_waiting[channel];
     end
   end
 
@@ -262,7 +311,7 @@ module usmac_flow_mgr
     for (int channel = 0; channel < CHANNELS; channel++) begin
       older_waiting = 1'b0;
       for (int other = 0; other < CHANNELS; other++) begin
-        if (other != channel && first_eligible[other] && older[other][channel]) older_waiting = 1'b1;
+        if (other != channel && first_eligible[other] && older_now[other][channel]) older_waiting = 1'b1;
       end
       claim_pick[channel] = first_eligible[channel] && !older_waiting;
     end
@@ -280,8 +329,8 @@ module usmac_flow_mgr
   assign pick_head = can_issue && !pick_claim && head_write_valid;
   assign pick_append = can_issue && !pick_claim && !pick_head && append_held;
 
-  assign claim_ready = pick_claim ? claim_pick : '0;
-  assign claim_taken = claim_ready & ~claim_continue;
+  assign claim_taken = pick_claim ? (claim_pick & first_waiting) : '0;
+  assign continue_taken = pick_claim ? (claim_pick & ~first_waiting) : '0;
   assign head_write_ready = pick_head;
 
   // Append slot
@@ -321,9 +370,9 @@ module usmac_flow_mgr
       for (int channel = 0; channel < CHANNELS; channel++) begin
         if (claim_pick[channel]) begin
           next_op.channel = CHANNEL_BITS'(channel);
-          next_op.flow = claim_flow[channel];
-          next_op.continuation = claim_continue[channel];
-          next_op.room = claim_room[channel];
+          next_op.flow = channel_flow[channel];
+          next_op.continuation = !first_waiting[channel];
+          next_op.room = request_room[channel];
         end
       end
     end else if (pick_head) begin
@@ -416,8 +465,20 @@ module usmac_flow_mgr
   assign row = bypass ? last_row : table_read_data;
   assign depth = {1'b0, row.depth};
 
-  // A continuation gets nothing once a later grant of the flow has been dispatched.
-  assign granted = !update_op.continuation || (newest[update_op.flow] == update_op.channel);
+  // A continuation gets nothing once a later grant of the flow has been dispatched. A dispatch
+  // that arrived in this cycle is not yet in newest.
+  logic [CHANNEL_BITS-1:0] newest_channel;
+
+  always_comb begin
+    newest_channel = newest[update_op.flow];
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      if (dispatch_seen[channel] && (channel_flow[channel] == update_op.flow)) begin
+        newest_channel = CHANNEL_BITS'(channel);
+      end
+    end
+  end
+
+  assign granted = !update_op.continuation || (newest_channel == update_op.channel);
 
   // Claim arithmetic
   assign depth_left = row.depth - update_op.room[14:0];

@@ -1,7 +1,8 @@
-// Grant scheduler. Each channel's head grant moves into a one-grant slot beside its builder
-// as soon as that slot is free, and the builder releases it there against its own timebase
-// sample. The builders report each release with its late, short and oversize flags, which free
-// the slot and drive the counters here. The dispatch lead and profiles are kept as working
+// Grant scheduler. Each channel's head grant moves into a two-grant slot beside its builder
+// as soon as an entry is free, and the builder releases it there against its own timebase
+// sample. Each release comes back as a report, taken from the flow manager's register of the
+// dispatch, with the builder's late, short and oversize flags. The report returns the entry's
+// credit and drives the counters here. The dispatch lead and profiles are kept as working
 // copies in this clock domain, which load three cycles after a register write if the register
 // domain stays out of reset, and which reload after every core reset.
 module usmac_grant_sched
@@ -18,7 +19,7 @@ module usmac_grant_sched
   input  logic [3:0]       head_valid,
   output logic [3:0]       head_pop,
 
-  input  logic [3:0]       dispatch_valid,
+  input  logic [3:0]       dispatch_seen,
   input  logic [3:0]       dispatch_late,
   input  logic [3:0]       dispatch_short,
   input  logic [3:0]       dispatch_oversize,
@@ -159,46 +160,61 @@ module usmac_grant_sched
   end
 
   // Handover to the builder slots
-  // A slot is full from the pop until the builder's release report has been registered here,
-  // so a grant never moves while the one before it still waits.
-  logic [3:0] slot_full;
+  // Each builder holds two grants, so a channel has a credit of two, taken at the pop and
+  // returned when the release report has been registered here. The next grant therefore
+  // reaches the builder while the one before it still waits. The intake's head moves a cycle
+  // after the pop, so no pop follows the one before it directly.
+  logic [3:0][1:0] credit_used;
   logic [3:0] handover;
   logic [3:0] report_valid;
 
-  assign handover = head_valid & ~slot_full;
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      handover[n] = head_valid[n] && !head_pop[n] && (credit_used[n] != 2'd2);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head_pop  <= 4'd0;
-      slot_full <= 4'd0;
+      head_pop    <= 4'd0;
+      credit_used <= '0;
     end else begin
       head_pop <= handover;
       for (int n = 0; n < 4; n++) begin
-        if (handover[n]) begin
-          slot_full[n] <= 1'b1;
-        end else if (report_valid[n]) begin
-          slot_full[n] <= 1'b0;
-        end
+        credit_used[n] <= credit_used[n] + {1'b0, handover[n]} - {1'b0, report_valid[n]};
       end
     end
   end
 
-  // Release reports from the builders
+  // Release reports
+  // The report is the flow manager's dispatch_seen registered again here, not a second
+  // register on the builder's dispatch_valid. Two such registers would be one function, and
+  // synthesis kept a single flop for both the claim pick and this report. The flags come
+  // straight from the builder and wait one cycle to stay in step with the report.
+  logic [3:0] flag_late;
+  logic [3:0] flag_short;
+  logic [3:0] flag_oversize;
   logic [3:0] report_late;
   logic [3:0] report_short;
   logic [3:0] report_oversize;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      flag_late       <= 4'd0;
+      flag_short      <= 4'd0;
+      flag_oversize   <= 4'd0;
       report_valid    <= 4'd0;
       report_late     <= 4'd0;
       report_short    <= 4'd0;
       report_oversize <= 4'd0;
     end else begin
-      report_valid    <= dispatch_valid;
-      report_late     <= dispatch_late;
-      report_short    <= dispatch_short;
-      report_oversize <= dispatch_oversize;
+      flag_late       <= dispatch_late;
+      flag_short      <= dispatch_short;
+      flag_oversize   <= dispatch_oversize;
+      report_valid    <= dispatch_seen;
+      report_late     <= flag_late;
+      report_short    <= flag_short;
+      report_oversize <= flag_oversize;
     end
   end
 

@@ -16,6 +16,11 @@ SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 CHAINS = 16
 DOMAINS = {"clk", "cfg_clk"}
 TAP_FRACTIONS_NORTH = (1 / 6, 1 / 2, 5 / 6)
+RELEASE_REGISTER = re.compile(r"u_builder(\d)\.(next_|slot_|lead_copy|enable_copy|max_burst_copy|pad_copy|"
+                              r"timebase_sample|release_time|dispatch_|copies_fresh)")
+SEQUENTIAL = re.compile(r"sg13g2_(s?df|dl|slgcp)")
+# Legalisation moves the registers at the ends of a band sideways by up to about 19 um
+BAND_SLACK = 20.0
 
 
 def unescape(name):
@@ -213,6 +218,30 @@ def main():
                 intruders.append(f"{name} at {role}")
                 break
     check.expect(not intruders, "halo clear", f"{len(intruders)} cells inside a macro halo {intruders[:3]}")
+
+    # Release registers of each builder in the south band, over its own burst pins
+    if set(macros) == set(PLANNED_ORIENT):
+        band_top = min(macros["u_bank3"][1], macros["u_bank7"][1])
+        outside, counts = [], defaultdict(int)
+        for n in range(4):
+            spans = [x / dbu for name, ports in layout["pins"].items() if name.startswith(f"burst{n}_") for _, x, _ in ports]
+            if not spans:
+                outside.append(f"builder {n} has no burst pins")
+                continue
+            low, high = min(spans), max(spans)
+            for name, (master, x, y, orient, status) in layout["components"].items():
+                found = RELEASE_REGISTER.match(name)
+                if not found or int(found.group(1)) != n or not SEQUENTIAL.match(master):
+                    continue
+                counts[n] += 1
+                right, top = x / dbu + sizes.get(master, (0, 0))[0], y / dbu + sizes.get(master, (0, 0))[1]
+                if x / dbu < low - BAND_SLACK or right > high + BAND_SLACK or top > band_top:
+                    outside.append(f"{name} at ({x / dbu:.0f}, {y / dbu:.0f})")
+        found_all = all(counts[n] for n in range(4))
+        check.expect(found_all and not outside, "release bands",
+                     f"{sum(counts.values())} release registers of builders 0 to 3, {len(outside)} more than "
+                     f"{BAND_SLACK:.0f} um outside their builder's burst pin span or above y = {band_top:.0f} um "
+                     f"{outside[:4]}")
 
     # Pins against the pin-order file
     order = expand_pin_order(arguments.pins)

@@ -2023,6 +2023,38 @@ module usmac_tb;
                         channel, waited, latency_limit));
       wait_cycles(40);
     end
+
+    // Run of three zero-length grants
+    // The third waits for the first one's credit and is dispatched eight cycles after it, so the grant
+    // behind the run starts 19 cycles after the release edge.
+    begin
+      logic [23:0] due;
+      longint release_edge;
+      longint waited;
+      int first;
+      segment item;
+
+      due = time_in(16);
+      first = grant_number;
+      for (int i = 0; i < 3; i++)
+        offer_grant(0, 36, 0, due);
+      offer_grant(0, 36, 200, due);
+      while (timebase[23:0] != release_tick(due, lead_now()))
+        @(posedge clk);
+      release_edge = cycle;
+      wait_channels_idle();
+
+      item = grant_by_number(first + 3);
+      if (item == null || item.first_valid_cycle < 0) begin
+        error("channel 0: grant behind three zero-length grants never started");
+      end else begin
+        waited = item.first_valid_cycle - release_edge;
+        $display("channel 0: first word %0d cycles after the release edge behind three zero-length grants", waited);
+        if (waited > 19)
+          error($sformatf("channel 0: grant behind three zero-length grants started %0d cycles after its release edge, specified 19",
+                          waited));
+      end
+    end
     drain_and_check();
   endtask
 
