@@ -882,7 +882,9 @@ Long wires
 
 Bank requests and write data are registered in the crossbar, read data is
 captured at each bank and returned data is registered again before the
-builders. Trial placement decides any further stages, and we fix long paths in
+builders. The ingress also registers the write strobe decoded to the bank pair
+(``write_pair``), so each pair's write data register loads on a register output
+that crosses the die with no compare at its far end. Trial placement decides any further stages, and we fix long paths in
 the RTL before RTL freeze.
 
 The grant path from the north edge to the builders is one such fix. The

@@ -504,6 +504,7 @@ module usmac
   logic [10:0] append_length;
   logic write_valid;
   logic [BANK_BITS-1:0] write_bank;
+  logic [BANKS/2-1:0] write_pair;
   cell_t write_cell;
   logic [63:0] write_data;
 
@@ -533,6 +534,7 @@ module usmac
     .append_length(append_length),
     .write_valid(write_valid),
     .write_bank(write_bank),
+    .write_pair(write_pair),
     .write_cell(write_cell),
     .write_data(write_data),
     .frames_in(frames_in),
@@ -547,6 +549,7 @@ module usmac
     .test_mode(test_mode),
     .write_valid(write_valid),
     .write_bank(write_bank),
+    .write_pair(write_pair),
     .write_cell(write_cell),
     .write_data(write_data),
     .read_valid(read_valid),

@@ -36,6 +36,7 @@ module usmac_ingress
 
   output logic write_valid,
   output logic [BANK_BITS-1:0] write_bank,
+  output logic [BANKS/2-1:0] write_pair,
   output cell_t write_cell,
   output logic [63:0] write_data,
 
@@ -334,11 +335,18 @@ module usmac_ingress
   end
 
   // Bank write
+  // write_pair is write_valid decoded to the bank pair, one register for each pair of the
+  // crossbar's write data registers, so their load enable comes straight from a register
+  // across the die instead of through a compare at the far end.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
+      write_pair <= '0;
     end else begin
       write_valid <= pop && !discarding && !overflow;
+      for (int pair = 0; pair < BANKS / 2; pair++) begin
+        write_pair[pair] <= pop && !discarding && !overflow && (word[BANK_BITS-1:1] == (BANK_BITS - 1)'(pair));
+      end
     end
   end
 

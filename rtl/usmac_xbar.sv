@@ -13,6 +13,7 @@ module usmac_xbar
 
   input  logic write_valid,
   input  logic [BANK_BITS-1:0] write_bank,
+  input  logic [BANKS/2-1:0] write_pair,
   input  cell_t write_cell,
   input  logic [63:0] write_data,
 
@@ -98,14 +99,15 @@ module usmac_xbar
 
   // Write data, one register for each pair of banks
   // The two banks of a pair face one pin channel, so each copy drives two neighbouring
-  // macros instead of eight on both edges of the die. A copy loads only for its own pair.
+  // macros instead of eight on both edges of the die. A copy loads only for its own pair,
+  // on the ingress's registered pair strobe (write_valid with write_bank[2:1] equal to the pair).
   localparam int PAIRS = BANKS / 2;
 
   logic [PAIRS-1:0][63:0] pair_write_data;
 
   always_ff @(posedge clk) begin
     for (int pair = 0; pair < PAIRS; pair++) begin
-      if (write_valid && (write_bank[BANK_BITS-1:1] == (BANK_BITS - 1)'(pair))) begin
+      if (write_pair[pair]) begin
         pair_write_data[pair] <= write_data;
       end
     end
