@@ -145,9 +145,55 @@ proc usmac_centroid {iterms} {
   return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
 }
 
+# Register bisection
+# Each split cuts a set of loads at the median across the wider side of their box and puts a buffer at the centroid of
+# each half, so every tap below gets the same number of registers, within one, over a compact area. The tree builder
+# then builds trees of one depth below every tap. A geometric H-tree over this floorplan gave taps of 210 to 1,092
+# registers, whose trees were three to six levels deep.
+set ::clock_tap_size 128
+
+proc usmac_split_levels {count} {
+  set levels 0
+  while {$count > $::clock_tap_size << $levels} {
+    incr levels
+  }
+  return $levels
+}
+
+proc usmac_bisect {net loads levels name} {
+  if {$levels == 0} {
+    return [list $net]
+  }
+  set points [lmap iterm $loads {list $iterm {*}[[$iterm getInst] getLocation]}]
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $points]
+  set middle [expr {[llength $sorted] / 2}]
+  set taps {}
+  foreach side {0 1} half [list [lrange $sorted 0 [expr {$middle - 1}]] [lrange $sorted $middle end]] {
+    set members [lmap point $half {lindex $point 0}]
+    set buffer [usmac_insert_before_loads $::clock_trunk_master ${name}_$side $net $members \
+      {*}[usmac_clear_of_macros {*}[usmac_centroid $members]]]
+    set output [[$buffer findITerm X] getNet]
+    $output setSigType CLOCK
+    if {$levels > 1} {
+      lappend ::clock_trunk_nets $output
+    } else {
+      dict set ::clock_tap_parents $output [list $net {*}[$buffer getLocation]]
+    }
+    lappend taps {*}[usmac_bisect $output $members [expr {$levels - 1}] ${name}_$side]
+  }
+  return $taps
+}
+
 # Gated branches
-# A gate output that drives both registers and further gates is split into one buffer for each kind, so that the
-# builder never balances gates against registers with a chain of delay buffers.
+# A gate output that drives both registers and further gates gets one buffer for the gates, so that the builder never
+# balances gates against registers with a chain of delay buffers. The registers of a gate are bisected like the
+# ungated ones: the builders' claim and flow registers sit up to 1,000 um north of their builder, and one builder
+# tree over all of them had leaves 0.4 ns apart. A buffer beside the gate drives the bisection, because a gate
+# (sg13g2_slgcp_1) driving the first split buffers itself came 0.95 to 1.28 ns after the net it hung on.
 foreach inst [$block getInsts] {
   if {![string match *lgcp* [[$inst getMaster] getName]]} continue
   set output [[$inst findITerm GCLK] getNet]
@@ -163,17 +209,18 @@ foreach inst [$block getInsts] {
   }
   if {![llength $registers]} continue
   $output setSigType CLOCK
-  if {![llength $gates]} {
-    lappend tap_nets $output
-    continue
-  }
   set name [string map {. _ \\ "" [ "" ] ""} [$inst getName]]
-  set centre [usmac_centroid $registers]
-  $inst setLocation {*}$centre
-  set buffer [usmac_insert_before_loads $::clock_trunk_master ${name}_registers $output $registers {*}$centre]
-  lappend tap_nets [[$buffer findITerm X] getNet]
-  set buffer [usmac_insert_before_loads $::clock_trunk_master ${name}_gates $output $gates {*}[usmac_centroid $gates]]
-  [[$buffer findITerm X] getNet] setSigType CLOCK
+  if {[llength $gates]} {
+    set buffer [usmac_insert_before_loads $::clock_trunk_master ${name}_gates $output $gates {*}[usmac_centroid $gates]]
+    [[$buffer findITerm X] getNet] setSigType CLOCK
+  }
+  set levels [usmac_split_levels [llength $registers]]
+  if {$levels} {
+    set buffer [usmac_insert_before_loads $::clock_trunk_master ${name}_drive $output $registers {*}[$inst getLocation]]
+    set output [[$buffer findITerm X] getNet]
+    $output setSigType CLOCK
+  }
+  lappend tap_nets {*}[usmac_bisect $output $registers $levels $name]
 }
 
 # clk trunk from the port in the south to the core centre
@@ -191,85 +238,38 @@ foreach iterm [$clk_net getITerms] {
 foreach iterm $clk_gates {
   $iterm disconnect
 }
-set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
-set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
-set root [usmac_trunk clk $centre_x $centre_y 450000]
 
-# H-tree
-# Four levels split the core across, up, across and up again, to one tap in the middle of each of 16 regions of
-# 742 by 458 um. A region without registers gets no branch, and one with fewer than 100 joins its neighbour in the
-# same branch, so that no tap has a much shallower tree below it than the rest.
-set levels 4
-set fewest 100
-set branches [list [list $root [$core xMin] [$core yMin] [$core xMax] [$core yMax] $clk_registers]]
-set tap_parents {}
-for {set level 1} {$level <= $levels} {incr level} {
-  set next {}
-  foreach branch $branches {
-    lassign $branch net x0 y0 x1 y1 loads
-    if {$level % 2} {
-      set middle [expr {($x0 + $x1) / 2}]
-      set halves [list [list $x0 $y0 $middle $y1] [list $middle $y0 $x1 $y1]]
-    } else {
-      set middle [expr {($y0 + $y1) / 2}]
-      set halves [list [list $x0 $y0 $x1 $middle] [list $x0 $middle $x1 $y1]]
-    }
-    set part0 {}
-    set part1 {}
-    foreach iterm $loads {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend part[expr {($level % 2 ? $x : $y) >= $middle}] $iterm
-    }
-    set parts [list $part0 $part1]
-    foreach side {0 1} {
-      if {[llength [lindex $parts $side]] < $fewest && [llength [lindex $parts [expr {1 - $side}]]] >= $fewest} {
-        lset parts [expr {1 - $side}] [concat {*}$parts]
-        lset parts $side {}
-      }
-    }
-    foreach half $halves inside $parts {
-      lassign $half hx0 hy0 hx1 hy1
-      if {![llength $inside]} continue
-      set name clk_h${level}_[llength $next]
-      set buffer [usmac_insert_before_loads $::clock_trunk_master $name $net $inside \
-        {*}[usmac_clear_of_macros [expr {($hx0 + $hx1) / 2}] [expr {($hy0 + $hy1) / 2}]]]
-      set output [[$buffer findITerm X] getNet]
-      $output setSigType CLOCK
-      if {$level < $levels} {
-        lappend ::clock_trunk_nets $output
-      } else {
-        lappend tap_nets $output
-        dict set tap_parents $output $net
-      }
-      lappend next [list $output $hx0 $hy0 $hx1 $hy1 $inside]
-    }
-  }
-  set branches $next
-}
+# The trunk ends at the core centre rather than at the register centroid, which lies above the link RAM and the flow
+# table: the detour around them took two more trunk buffers and 0.29 ns.
+set root [usmac_trunk clk [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}] 450000]
+set ::clock_tap_parents {}
+lappend tap_nets {*}[usmac_bisect $root $clk_registers [usmac_split_levels [llength $clk_registers]] clk_split]
+set clk_tap_parents $::clock_tap_parents
 
 # Clock gates of the macros and builders
-# Each hangs on the net that feeds the tap nearest to it. flow/post_cts.tcl and flow/gate_balance.tcl then move it up
-# its branch to the arrival it needs.
+# Each hangs on the net that feeds the clk tap nearest to it. flow/post_cts.tcl and flow/gate_balance.tcl then move it
+# up its branch to the arrival it needs.
 foreach iterm $clk_gates {
   lassign [[$iterm getInst] getLocation] x y
   set best ""
-  foreach branch $branches {
-    lassign $branch net x0 y0 x1 y1
-    set distance [expr {abs(($x0 + $x1) / 2 - $x) + abs(($y0 + $y1) / 2 - $y)}]
+  dict for {tap parent} $clk_tap_parents {
+    lassign $parent net tap_x tap_y
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $net
       set best_distance $distance
     }
   }
-  $iterm connect [dict get $tap_parents $best]
+  $iterm connect $best
 }
 
-# cfg_clk trunk to the middle of its registers
+# cfg_clk trunk to the middle of its registers, bisected like clk
 set cfg_registers {}
 foreach iterm [[[$block findBTerm cfg_clk] getNet] getITerms] {
   if {[$iterm isInputSignal]} { lappend cfg_registers $iterm }
 }
-lappend tap_nets [usmac_trunk cfg_clk {*}[usmac_centroid $cfg_registers] 450000]
+set cfg_root [usmac_trunk cfg_clk {*}[usmac_centroid $cfg_registers] 450000]
+lappend tap_nets {*}[usmac_bisect $cfg_root $cfg_registers [usmac_split_levels [llength $cfg_registers]] cfg_clk_split]
 
 puts "clock trunks: [llength $::clock_trunk_nets] nets, [llength $tap_nets] tap nets for the tree builder"
 

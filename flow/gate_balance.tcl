@@ -16,7 +16,8 @@ proc usmac_branch_registers {driver register_pins} {
     foreach iterm [$net getITerms] {
       if {[$iterm getIoType] ne "INPUT"} continue
       set inst [$iterm getInst]
-      set name "[$inst getName]/[[$iterm getMTerm] getName]"
+      # The database and the timer escape brackets differently, so names are compared without the escapes.
+      set name [string map {"\\" ""} "[$inst getName]/[[$iterm getMTerm] getName]"]
       if {[dict exists $register_pins $name]} {
         lappend found $name
         continue

@@ -61,8 +61,6 @@ set gate_balance_cells [usmac_balance_branches]
 # the mean register arrival. The grant tables stay on the register tree and land on the mean. Each gate may take any
 # net of its own branch up to the port, or a tree net within 300 um of it, and takes the one whose arrival plus the
 # gate's own delay (buffer and wire to the pin included) comes closest to its target.
-lassign [::clock_arrival::measure clk] name register_pins means
-set mean [dict get $means slow]
 set early_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
 set gates {}
 foreach inst [$block getInsts] {
@@ -103,48 +101,53 @@ foreach inst [$block getInsts] {
     lappend tree_outputs [list $output {*}[$inst getLocation]]
   }
 }
-set moves {}
-dict for {gate_name plan} $gates {
-  lassign $plan macro_pin offset
-  set target [expr {$mean + $offset}]
-  set gate [$block findInst $gate_name]
-  set clock_input [$gate findITerm CLK]
-  set start [usmac_arrival $macro_pin]
-  set gate_delay [expr {$start - [usmac_arrival [usmac_pin_name $clock_input]]}]
 
-  # Candidate nets: the branch up to the port, and tree nets nearby
-  set candidates {}
-  set net [$clock_input getNet]
-  while {[set driver [$net getFirstOutput]] ne "NULL"} {
-    dict set candidates $net $driver
-    set input [[$driver getInst] findITerm A]
-    if {$input eq "NULL" || [$input getNet] eq "NULL"} break
-    set net [$input getNet]
-  }
-  lassign [$gate getLocation] x y
-  foreach tree_output $tree_outputs {
-    lassign $tree_output output bx by
-    if {abs($bx - $x) + abs($by - $y) <= $reach} {
-      dict set candidates [$output getNet] $output
-    }
-  }
+# Two passes, since the gates hung on a trunk net load it and move the register mean after their targets are set.
+for {set pass 0} {$pass < 2} {incr pass} {
+  set mean [dict get [lindex [::clock_arrival::measure clk] 2] slow]
+  set moves {}
+  dict for {gate_name plan} $gates {
+    lassign $plan macro_pin offset
+    set target [expr {$mean + $offset}]
+    set gate [$block findInst $gate_name]
+    set clock_input [$gate findITerm CLK]
+    set start [usmac_arrival $macro_pin]
+    set gate_delay [expr {$start - [usmac_arrival [usmac_pin_name $clock_input]]}]
 
-  set best [$clock_input getNet]
-  set best_error [expr {abs($start - $target)}]
-  dict for {net driver} $candidates {
-    if {[catch {usmac_arrival [usmac_pin_name $driver]} arrival]} continue
-    set error [expr {abs($arrival + $gate_delay - $target)}]
-    if {$error < $best_error} {
-      set best $net
-      set best_error $error
+    # Candidate nets: the branch up to the port, and tree nets nearby
+    set candidates {}
+    set net [$clock_input getNet]
+    while {[set driver [$net getFirstOutput]] ne "NULL"} {
+      dict set candidates $net $driver
+      set input [[$driver getInst] findITerm A]
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+      set net [$input getNet]
     }
+    lassign [$gate getLocation] x y
+    foreach tree_output $tree_outputs {
+      lassign $tree_output output bx by
+      if {abs($bx - $x) + abs($by - $y) <= $reach} {
+        dict set candidates [$output getNet] $output
+      }
+    }
+
+    set best [$clock_input getNet]
+    set best_error [expr {abs($start - $target)}]
+    dict for {net driver} $candidates {
+      if {[catch {usmac_arrival [usmac_pin_name $driver]} arrival]} continue
+      set error [expr {abs($arrival + $gate_delay - $target)}]
+      if {$error < $best_error} {
+        set best $net
+        set best_error $error
+      }
+    }
+    if {$best ne [$clock_input getNet]} {
+      $clock_input disconnect
+      $clock_input connect $best
+    }
+    estimate_parasitics -placement
+    lappend moves [list $gate_name [$best getName] $start [usmac_arrival $macro_pin] $target]
   }
-  if {$best ne [$clock_input getNet]} {
-    $clock_input disconnect
-    $clock_input connect $best
-  }
-  estimate_parasitics -placement
-  lappend moves [list $gate_name [$best getName] $start [usmac_arrival $macro_pin] $target]
 }
 
 # Register clock balance
@@ -193,21 +196,32 @@ proc usmac_register_mean {clock cells} {
   return [expr {$sum / $count}]
 }
 
+# Each balance cell starts as the longest delay cell and steps down to shorter ones while it puts cfg_clk more than
+# 0.06 ns behind. A single sg13g2_dlygate4sd3_1 for a gap of 0.48 ns left cfg_clk 0.15 ns late.
 set cfg_unbalanced [usmac_register_mean cfg_clk $crossing]
 set first_load [[[lindex [[[$block findBTerm cfg_clk] getNet] getITerms] 0] getInst] getLocation]
+set met_mean [usmac_register_mean clk $met]
+set balance_masters {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_16 sg13g2_buf_4}
 set balance_cells {}
 while {1} {
-  set met_mean [usmac_register_mean clk $met]
   set crossing_mean [usmac_register_mean cfg_clk $crossing]
   set gap [expr {$met_mean - $crossing_mean}]
   if {$gap < 0.06e-9} break
   if {[llength $balance_cells] >= 24} {
     error "cfg_clk still [format %.3f [expr {$gap * 1e9}]] ns ahead of clk after 24 balance cells"
   }
-  set master [expr {$gap > 0.45e-9 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_16"}]
-  lappend balance_cells [usmac_insert_at_root cfg_clk $master cfg_clk_balance_[llength $balance_cells] {*}$first_load]
+  set cell [usmac_insert_at_root cfg_clk [lindex $balance_masters 0] cfg_clk_balance_[llength $balance_cells] \
+    {*}$first_load]
+  lappend balance_cells $cell
   estimate_parasitics -placement
+  foreach master [lrange $balance_masters 1 end] {
+    if {$met_mean - [usmac_register_mean cfg_clk $crossing] > -0.06e-9} break
+    $cell swapMaster [[ord::get_db] findMaster $master]
+    estimate_parasitics -placement
+  }
+  if {$met_mean - [usmac_register_mean cfg_clk $crossing] <= -0.06e-9} break
 }
+set crossing_mean [usmac_register_mean cfg_clk $crossing]
 
 # Clock arrivals at the slow corner
 lassign [::clock_arrival::measure clk] name register_pins means
