@@ -76,6 +76,9 @@ export PRE_RESIZE_TCL = flow/builder_bands_release.tcl
 export POST_DETAIL_PLACE_TCL = flow/ir_estimate.tcl
 
 # Clock tree
+# Every stage's estimates read the platform's wire parasitics with the signal layers' capacitance fitted to an
+# extraction (flow/layer_rc.tcl). Placement reads only set_wire_rc, which the file leaves as it was.
+export LAYER_PARASITICS_FILE = flow/layer_rc.tcl
 # flow/clock_tree.tcl builds the trunks and the H-tree to the taps and adds the tap nets to CTS_ARGS. The builder
 # works below the taps only. The cell library caps fanout at 8, which binds the builder's clusters too.
 export PRE_CTS_TCL = flow/clock_tree.tcl

@@ -8,7 +8,7 @@ source flow/corners.tcl
 read_db $::env(ECO_START_DB)
 set ::clock_tree_built 1
 read_sdc $::env(USMAC_FLOW_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/layer_rc.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
