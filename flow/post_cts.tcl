@@ -134,6 +134,8 @@ for {set pass 0} {$pass < 2} {incr pass} {
     set best [$clock_input getNet]
     set best_error [expr {abs($start - $target)}]
     dict for {net driver} $candidates {
+      # The cell library's fanout limit of 8 binds here, and route-6's clk_trunk_2 took a ninth load this way
+      if {$net ne [$clock_input getNet] && [llength [$net getITerms]] > 8} continue
       if {[catch {usmac_arrival [usmac_pin_name $driver]} arrival]} continue
       set error [expr {abs($arrival + $gate_delay - $target)}]
       if {$error < $best_error} {
