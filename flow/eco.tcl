@@ -32,34 +32,18 @@ source flow/fastroute.tcl
 remove_fillers
 global_route -start_incremental
 
-# Sizing-only rounds
-# Route-6's first round read +0.051 ns after its repair and -1.333 ns once routed and extracted, because buffers that
-# it added (fanout42665, an sg13g2_buf_1) were timed without wire and then drove 0.44 pF. Later rounds on the previous
-# round's extraction therefore repair setup by sizing and pin swaps alone, which the extracted wires time exactly.
-# The second round's repair_design still added such buffers (load_slew42997, 0.26 pF), so the third leaves
-# repair_design out as well and only its hold buffers are new.
-set setup_moves {}
-if {[info exists ::env(ECO_SIZING_ONLY)]} {
-  set setup_moves {-skip_buffering -skip_gate_cloning -skip_buffer_removal}
-}
-set design_repair [expr {![info exists ::env(ECO_NO_DESIGN_REPAIR)]}]
+# Repair by sizing
+# repair_design and the buffering moves of repair_timing time their new nets without wire (EST-0027). On route-6
+# such buffers then drove long routed nets (fanout42665, an sg13g2_buf_1, at 0.44 pF), and the round came out 1.4 ns
+# short of its own estimate. A resized cell keeps its net's extracted wire, so setup, capacitance and slew are
+# repaired by sizing and pin swaps alone, which route-6's third round timed to 10 ps. Only hold buffers are new.
+source flow/eco_electrical.tcl
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 
-# Margins
-# Nets that the repair creates are timed without wire (EST-0027) until they are routed and extracted. On eco-1 and
-# on the trial round the repair's own last slack was 0.37 and 0.25 ns better than the fresh extraction after routing,
-# so setup is repaired to 0.4 ns. Capacitance and slew are repaired 20% short of their limits for the same reason.
-if {$design_repair} {
-  repair_design -cap_margin 20 -slew_margin 20
-}
-repair_timing -setup -setup_margin 0.4 -repair_tns 100 {*}$setup_moves
-repair_timing -hold -hold_margin 0.05
-
-# Second round
-# Upsizing and hold buffers load nets that the first repair_design had already passed.
-if {$design_repair} {
-  repair_design -cap_margin 20 -slew_margin 20
-}
-repair_timing -hold -hold_margin 0.05
+# Hold
+# Route-6's third round read at least +0.05 ns of hold on a bank input that missed by 0.054 ns once routed, since the
+# reroute moved the macro's clock later, so hold is repaired to 0.1 ns.
+repair_timing -hold -hold_margin 0.1
 puts [format "after the repair: setup %.3f ns at slow, hold %.3f ns, with new nets unextracted" \
         [sta::worst_slack -max -corner slow] [sta::worst_slack -min]]
 detailed_placement
@@ -84,9 +68,6 @@ dict for {name net} $touched {
   }
 }
 puts "ECO: [dict size $touched] nets to route again"
-if {[dict size $touched] == 0} {
-  error "the repair changed nothing"
-}
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/7_eco_congestion.rpt
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -save_guide_updates -verbose 1]

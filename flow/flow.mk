@@ -35,7 +35,7 @@ $(FLOW_STAMPS)/route.hash: $(FLOW_STAMPS)/cts.hash flow-force
 	$(call stage_hash,Final,flow/route_prepare.tcl flow/route_gate.tcl)
 
 $(FLOW_STAMPS)/eco.hash: $(FLOW_STAMPS)/route.hash flow-force
-	$(call stage_hash,ECO,flow/corners.tcl flow/eco.tcl)
+	$(call stage_hash,ECO,flow/corners.tcl flow/layer_rc.tcl flow/eco.tcl flow/eco_electrical.tcl)
 
 $(FLOW_STAMPS)/extract.hash: flow-force
 	$(call stage_hash,Floorplan,flow/corners.tcl flow/extract.tcl)
@@ -80,17 +80,16 @@ endef
 $(FLOW_RESULTS)/6_final_slow.spef $(FLOW_RESULTS)/6_final_fast.spef &: $(FLOW_STAMPS)/extract.hash $(FLOW_RESULTS)/6_final.gds
 	$(call extract_corners,base,$(FLOW_RESULTS))
 
-# Timing ECO on the routed database, finished as the flow variant eco, then two sizing-only rounds, each on the
-# previous round's extraction (eco2 with repair_design, eco3 without)
+# Timing ECO on the routed database, in two rounds of the same repair, each on the previous layout's extraction
+# (flow variants eco and eco2)
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/usmac/eco
 ECO2_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/usmac/eco2
-ECO3_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/usmac/eco3
-FINAL_RESULTS = $(ECO3_RESULTS)
+FINAL_RESULTS = $(ECO2_RESULTS)
 
 define eco_round
 	mkdir -p $(@D)
 	rm -f $@
-	ECO_START_DB=$(2)/6_final.odb ECO_SPEF_STEM=$(2)/6_final $(3) \
+	ECO_START_DB=$(2)/6_final.odb ECO_SPEF_STEM=$(2)/6_final \
 	  $(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
 	test -f $@
 endef
@@ -105,22 +104,13 @@ $(ECO_RESULTS)/6_final_slow.spef $(ECO_RESULTS)/6_final_fast.spef &: $(FLOW_STAM
 	$(call extract_corners,eco,$(ECO_RESULTS))
 
 $(ECO2_RESULTS)/6_1_fill.odb: $(FLOW_STAMPS)/eco.hash $(ECO_RESULTS)/6_final_slow.spef $(ECO_RESULTS)/6_final_fast.spef
-	$(call eco_round,eco2,$(ECO_RESULTS),ECO_SIZING_ONLY=1)
+	$(call eco_round,eco2,$(ECO_RESULTS))
 
 $(ECO2_RESULTS)/6_final.gds: $(ECO2_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=eco2 do-6_report do-gds
 
 $(ECO2_RESULTS)/6_final_slow.spef $(ECO2_RESULTS)/6_final_fast.spef &: $(FLOW_STAMPS)/extract.hash $(ECO2_RESULTS)/6_final.gds
 	$(call extract_corners,eco2,$(ECO2_RESULTS))
-
-$(ECO3_RESULTS)/6_1_fill.odb: $(FLOW_STAMPS)/eco.hash $(ECO2_RESULTS)/6_final_slow.spef $(ECO2_RESULTS)/6_final_fast.spef
-	$(call eco_round,eco3,$(ECO2_RESULTS),ECO_SIZING_ONLY=1 ECO_NO_DESIGN_REPAIR=1)
-
-$(ECO3_RESULTS)/6_final.gds: $(ECO3_RESULTS)/6_1_fill.odb
-	$(ORFS) FLOW_VARIANT=eco3 do-6_report do-gds
-
-$(ECO3_RESULTS)/6_final_slow.spef $(ECO3_RESULTS)/6_final_fast.spef &: $(FLOW_STAMPS)/extract.hash $(ECO3_RESULTS)/6_final.gds
-	$(call extract_corners,eco3,$(ECO3_RESULTS))
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -129,7 +119,7 @@ cts: $(FLOW_RESULTS)/4_cts.odb
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 route: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_RESULTS)/6_final.gds
-eco: $(ECO3_RESULTS)/6_final.gds $(ECO3_RESULTS)/6_final_slow.spef
+eco: $(ECO2_RESULTS)/6_final.gds $(ECO2_RESULTS)/6_final_slow.spef
 
 # Placed views for the floorplan check and the picture
 FLOW_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \

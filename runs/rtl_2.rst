@@ -112,3 +112,30 @@ clock tree, routing and sign-off of this RTL.
 The change is kept as ``runs/slot_two_entries.patch``, written by ``git diff`` of the
 branch against its merge base with the main line (18d126b), and applies to the main line
 with ``git apply``.
+
+Two-entry slot on the main line, and the pair write strobe
+----------------------------------------------------------
+
+The second trial was merged as it stood (a5fd003). We then looked at the ingress-to-crossbar
+group. Each pair of banks has 64 write data registers whose load enable was ``write_valid``
+and ``write_bank[2:1]`` compared at the pair, across the die from the ingress, and
+route-6's worst extracted path before its ECO was that enable's buffer tree ending in an
+``sg13g2_o21ai_1`` at 2.4 ns of slew. The ingress now registers the strobe already decoded
+to the pair (``write_pair``, 2f8dc3b), from the same condition as ``write_valid``, so the
+enable is a register output with no compare at the far end. Four registers are added.
+
+.. list-table:: Synthesis and placement of 2f8dc3b with tree 5 and the fitted layer capacitance, 8 threads
+   :header-rows: 1
+
+   * - Figure
+     - Result
+   * - bench (``make sim``)
+     - 13 of 13, release gap included
+   * - synthesis
+     - 112,918 cells, 60,065 synthesis buffers, 52,853 logic cells, 11,756 registers
+   * - placement (ideal clocks, slow)
+     - setup WNS -0.222 ns, TNS -0.89 ns, 8 endpoints
+
+No path from the ingress to the crossbar is among the placed misses. The worst ones are the
+builders' ``data_left`` count (a ripple borrow chain of about 40 cells, -0.222 ns in
+builder 2) and the scheduler's ``late_count`` (-0.16 ns), left to the repairs after the tree.

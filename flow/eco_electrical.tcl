@@ -1,0 +1,98 @@
+# Capacitance and slew misses mended by sizing the driver up
+#
+# repair_design on the extracted database times its new buffers without wire, and on route-6 they then drove long
+# routed nets (0.44 pF at 2.8 ns). A driver that only changes size keeps its net's extracted wire, so each driver
+# over its capacitance or slew limit at slow steps up through the drive strengths of its own family here instead.
+
+proc usmac_electrical_violators {} {
+  set pins {}
+  foreach check {-max_capacitance -max_slew} {
+    sta::redirect_string_begin
+    report_check_types $check -violators -corner slow
+    set text [sta::redirect_string_end]
+    foreach line [split $text "\n"] {
+      if {[string match "*(VIOLATED)*" $line]} {
+        dict set pins [lindex $line 0] 1
+      }
+    }
+  }
+  return [dict keys $pins]
+}
+
+proc usmac_stronger_master {master} {
+  if {![regexp {^(.*)_([0-9]+)$} [$master getName] -> stem drive]} {
+    return NULL
+  }
+  set best NULL
+  set best_drive 0
+  foreach candidate [[$master getLib] getMasters] {
+    if {![regexp {^(.*)_([0-9]+)$} [$candidate getName] -> candidate_stem candidate_drive]} continue
+    if {$candidate_stem ne $stem || $candidate_drive <= $drive} continue
+    if {[$candidate getName] in $::env(DONT_USE_CELLS)} continue
+    if {$best eq "NULL" || $candidate_drive < $best_drive} {
+      set best $candidate
+      set best_drive $candidate_drive
+    }
+  }
+  return $best
+}
+
+set electrical_resized {}
+set electrical_stuck {}
+for {set round 0} {$round < 4} {incr round} {
+  set violators [usmac_electrical_violators]
+  if {[llength $violators] == 0} break
+  set changed 0
+  foreach pin_name $violators {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      # a load pin of a net whose driver is listed on its own, or a port
+      continue
+    }
+    if {[get_property $pin direction] ne "output"} {
+      set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+      if {$driver eq ""} continue
+      set pin $driver
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set stronger [usmac_stronger_master [$inst getMaster]]
+    if {$stronger eq "NULL"} {
+      dict set electrical_stuck [get_full_name $pin] [[$inst getMaster] getName]
+      continue
+    }
+    replace_cell [$inst getName] [$stronger getName]
+    dict set electrical_resized [$inst getName] [$stronger getName]
+    incr changed
+  }
+  if {$changed == 0} break
+}
+
+# SRAM outputs
+# An SRAM data output allows 64 fF. One over it gets a buffer just outside the macro's pin edge, which takes over
+# the long wire to the capture register.
+set buffered 0
+dict for {pin_name master} $electrical_stuck {
+  set pin [get_pins $pin_name]
+  set iterm [sta::sta_to_db_pin $pin]
+  set inst [$iterm getInst]
+  if {![[$inst getMaster] isBlock]} continue
+  lassign [$iterm getAvgXY] found x y
+  set box [$inst getBBox]
+  set step [expr {5 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  if {$y - [$box yMin] < [$box yMax] - $y} {
+    set y [expr {[$box yMin] - $step}]
+  } else {
+    set y [expr {[$box yMax] + $step}]
+  }
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  insert_buffer -net [get_nets -of_objects $pin] -buffer_cell sg13g2_buf_4 \
+    -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+    -buffer_name eco_sram_out_$buffered -net_name eco_sram_out_$buffered
+  dict unset electrical_stuck $pin_name
+  incr buffered
+}
+puts "electrical sizing: [dict size $electrical_resized] cells sized up, $buffered SRAM outputs buffered,\
+      [llength [usmac_electrical_violators]] pins still over at slow"
+dict for {pin master} $electrical_stuck {
+  puts "electrical sizing: no stronger $master for $pin"
+}
