@@ -147,3 +147,19 @@ and the assertion never fired. Release_gap failed on that copy exactly as on the
 Not covered: the ``test_mode`` arm of the link RAM wrapper's assertion (the bench never
 drives scan), the upper halves of the frame counters (65,536 frames), and one new bypass
 condition of the flow manager.
+
+Two-entry slot
+--------------
+
+On 2f8dc3b, ``signoff run signoff/usmac.toml --only lock,design,bench,coverage,mutants -j 4``
+passed the bench, coverage (99.856% of lines, 99.323% of branches) and mutants (27 of 30
+over all modules, 100% of control), each failing only on its stale pending row, which was
+then removed. The survivors are the same three, the builder's now at line 936.
+
+The builder no longer makes the first claim of a dispatch, since the flow manager makes it
+from the registered dispatch. ``claim_valid`` is now set only for a continuation, for one
+cycle, in the same assignment that sets ``claim_waiting``, and a continuation needs
+``claim_waiting`` low, while a claim response comes only with it high (the builder's
+assertion on ``response_valid``). So ``claim_valid`` still implies ``claim_waiting``, and
+the reason in the table stands. This was read from the RTL. No scratch copy with the
+mutant was simulated on this commit.
