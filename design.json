@@ -65,7 +65,10 @@
       "+test=walk_release",
       "+test=four_flows",
       "+test=late",
-      "+test=collision"
+      "+test=collision",
+      "+test=four_dispatch",
+      "+test=zero_pair",
+      "+test=slot_wrap"
     ]
   },
   "spec": "doc/specification.rst",

@@ -340,3 +340,31 @@ reaches the samples with +2.86 ns.
        With the claim response registered in the builder (G2) the path takes
        10 cycles, 2 inside the limit.
      - ``+test=latency`` (``FIGURE dispatch_latency_cycles 10``)
+   * - G4
+     - Four channels have grants of four different flows due at the same
+       edge. Their first words come 10, 12, 14 and 16 cycles after the
+       release edge, lowest channel first, because the flow manager starts
+       one operation every two cycles. The Interface document had such
+       dispatches independent, and the specification gave 10 cycles for
+       every grant without contention.
+     - minor
+     - No RTL change. Grants due together contend for the flow manager, and
+       the requirements set the 12-cycle limit only without contention. The
+       specification and the Interface document now give 10 cycles plus 2
+       for each first claim taken earlier in the same cycle.
+     - ``+test=four_dispatch``, which fails on any first word later than
+       that bound
+   * - G5
+     - Two zero-length grants and a 200-byte grant of one channel share a
+       dispatch time. The third grant lands only after the first one's
+       credit is back, so its first word comes 18 cycles after the release
+       edge on every channel (11 behind one zero-length grant). The
+       specification said that only a run of three or more zero-length
+       grants sees the round trip.
+     - minor
+     - No RTL change. The grant is queued behind others due at the same
+       time on its channel, which is contention. The specification and the
+       Interface document now give 18 cycles behind two zero-length grants
+       and 19 behind three.
+     - ``+test=zero_pair``, which fails above 18 cycles, and
+       ``+test=release_gap`` for 11 and 19

@@ -281,8 +281,26 @@ Dispatch latency
 The dispatch latency is counted from the rising ``clk`` edge at which the
 ``timebase`` port first presents a value that meets the release rule to the
 rising edge at which ``burstN_valid`` is first sampled high. With the builder
-idle, the flow not locked by an earlier claim and no other contention, it is at
-most 12 cycles.
+idle, the flow not locked by an earlier claim and no other grant due at the
+same edge, it is at most 12 cycles.
+
+Grants due at the same edge contend, and their first words can come later:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Grants due at the same edge
+     - First word at most
+   * - grants of different flows on several channels, for the nth first
+       claim taken (lowest channel first)
+     - 10 + 2(n - 1) cycles, so 10, 12, 14 and 16 for four channels
+   * - a grant behind one zero-length grant on its channel
+     - 11 cycles
+   * - a grant behind two zero-length grants on its channel
+     - 18 cycles
+   * - a grant behind three zero-length grants on its channel
+     - 19 cycles
 
 Burst ports
 ===========
@@ -611,7 +629,9 @@ Requests that meet
    * - dispatches of one flow on several channels in one cycle
      - Served in channel order, lowest first.
    * - dispatches of different flows in one cycle
-     - Independent. No channel waits for another.
+     - First claims are taken lowest channel first, one every two cycles, so
+       each channel's first word comes 2 cycles after the one before
+       (Dispatch latency). This is contention outside the latency limit.
    * - a continuation or poll and a new dispatch of the same flow
      - The continuation is refused once a later grant of that flow has been
        dispatched, a short grant included, and the rest of the earlier

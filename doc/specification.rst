@@ -125,9 +125,9 @@ strip to the scheduler is a plain register-to-register transfer.
 As an example, a grant dispatched in cycle t is reported at t + 2, its credit
 is back at t + 3, the next head is popped at t + 4 and lands in the builder at
 t + 5. The grant that was already waiting behind the dispatched one does not
-wait for this round trip. Only a run of three or more zero-length grants still
-sees it, because the third lands after the first one's credit is back and is
-dispatched eight cycles after the first.
+wait for this round trip. A grant behind two zero-length grants due at the
+same time does see it. It is the third grant of the run, so it lands only after
+the first one's credit is back and is dispatched eight cycles after the first.
 
 Claim and header
 ----------------
@@ -841,9 +841,9 @@ Dispatch latency
 ----------------
 
 The latency from the timebase to the first burst word is defined in the
-Interface document, with a limit of 12 cycles. Without contention it takes 10
-cycles, counted from the edge at which the builder samples the timebase value
-that meets the release rule:
+Interface document, with a limit of 12 cycles for a grant that meets no
+contention. Such a grant takes 10 cycles, counted from the edge at which the
+builder samples the timebase value that meets the release rule:
 
 .. list-table::
    :header-rows: 1
@@ -869,9 +869,19 @@ that meets the release rule:
      - 10
 
 The two registers at the ends of the builder to flow manager crossing cost a
-cycle each. A grant behind a zero-length grant due at the same time is
-dispatched one cycle later than the zero-length grant, so its first word comes
-11 cycles after the edge.
+cycle each.
+
+Grants due at the same edge contend, either for the flow manager or for their
+channel, and the limit of the requirements does not hold for them. The flow
+manager starts at most one operation every two cycles. When several channels
+dispatch grants of different flows in the same cycle, their first claims are
+taken lowest channel first, and each claim taken before a channel's own delays
+its first word by 2 cycles. Four channels due together therefore see their
+first words at 10, 12, 14 and 16 cycles. On one channel, a grant behind a
+zero-length grant due at the same time is dispatched one cycle after it and
+starts at 11 cycles. Behind two zero-length grants it waits for the first
+one's credit (Grants and dispatch) and starts at 18 cycles, and behind three at
+19. The Interface document gives these bounds as seen at the ports.
 
 Header word 0 holds the pointer and sequence number, and the HCS is only in
 word 1, which is what keeps the CRC out of this path. The grant deadline fixes

@@ -2,7 +2,7 @@
 
 TB_BUILD ?= build/tb
 TB_RUNS := workload latency bonded reset_core reset_cfg fill_flow head_states short_grants walk_release \
-	four_flows late collision release_gap
+	four_flows late collision release_gap four_dispatch zero_pair slot_wrap slot_stress
 TB_PERIOD_NS ?= 8.138
 TB_SEED ?= 1
 
@@ -18,9 +18,10 @@ TB_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v 
 TB_RTL ?= rtl/usmac_pkg.sv $(filter-out rtl/usmac_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TB_SOURCES := model/usmac_model.sv tb/usmac_tb.sv
 
-# The SRAM models need FUNCTIONAL to leave out their timing checks.
+# The SRAM models need FUNCTIONAL to leave out their timing checks. INTERNAL_CHECKS turns on the
+# bench's probes of RTL hierarchy, which the gate-level builds of the same bench must leave out.
 TB_VERILATOR_FLAGS := --binary --timing -O2 --threads 1 -j 4 -Wno-fatal -Wno-lint -Wno-style \
-	-DFUNCTIONAL --top-module usmac_tb --timescale 1ns/1ps -Mdir $(TB_BUILD)/obj
+	-DFUNCTIONAL -DINTERNAL_CHECKS --top-module usmac_tb --timescale 1ns/1ps -Mdir $(TB_BUILD)/obj
 
 .PHONY: sim xcheck
 

@@ -288,7 +288,38 @@ module usmac_tb;
     end
   end
 
-  // Grant link driver
+  // Timebase and release edges
+  bit timebase_jump;
+  logic [31:0] timebase_jump_value;
+  int tick_phase;
+  longint channel_last_done [CHANNELS];
+
+  function automatic bit channel_quiet(int channel, longint sample_cycle);
+    return work_profile[channel][31] && sample_cycle - channel_last_done[channel] >= 24;
+  endfunction
+
+  // Release edges of waiting grants
+  // The edge is the first at which the DUT samples the new timebase value.
+  function automatic void note_release(logic [31:0] value, longint release_cycle);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      for (int position = 0; position < channel_queue[channel].size(); position++) begin
+        segment item = channel_queue[channel][position];
+        if (item.late_class != 3 && item.late_class != 0)
+          continue;
+        foreach (lead_options[i])
+          if (release_tick(item.dispatch_time, lead_options[i]) == value[23:0]) begin
+            if (position == 0 && item.first_valid_cycle < 0 && channel_quiet(channel, release_cycle)
+                && item.offered_cycle <= release_cycle - 24) begin
+              item.release_edges.push_back(release_cycle);
+              item.late_class = 0;
+            end else if (item.late_class == 3) begin
+              item.late_class = 2;
+            end
+          end
+      end
+  endfunction
+
+  // Grant link and timebase drivers
   class grant_request;
     int channel;
     int flow;
@@ -339,6 +370,7 @@ module usmac_tb;
   endfunction
 
   always @(posedge clk) begin
+    logic [31:0] next_value;
     if (monitors_on && grant_valid && grant_ready) begin
       segment item;
       note_accept("grant");
@@ -369,41 +401,11 @@ module usmac_tb;
       grant_data <= {$urandom, $urandom};
       grant_valid <= 1'b0;
     end
-  end
 
-  // Timebase and release edges
-  bit timebase_jump;
-  logic [31:0] timebase_jump_value;
-  int tick_phase;
-  longint channel_last_done [CHANNELS];
-
-  function automatic bit channel_quiet(int channel, longint sample_cycle);
-    return work_profile[channel][31] && sample_cycle - channel_last_done[channel] >= 24;
-  endfunction
-
-  // Release edges of waiting grants
-  // The edge is the first at which the DUT samples the new timebase value.
-  function automatic void note_release(logic [31:0] value, longint release_cycle);
-    for (int channel = 0; channel < CHANNELS; channel++)
-      for (int position = 0; position < channel_queue[channel].size(); position++) begin
-        segment item = channel_queue[channel][position];
-        if (item.late_class != 3 && item.late_class != 0)
-          continue;
-        foreach (lead_options[i])
-          if (release_tick(item.dispatch_time, lead_options[i]) == value[23:0]) begin
-            if (position == 0 && item.first_valid_cycle < 0 && channel_quiet(channel, release_cycle)
-                && item.offered_cycle <= release_cycle - 24) begin
-              item.release_edges.push_back(release_cycle);
-              item.late_class = 0;
-            end else if (item.late_class == 3) begin
-              item.late_class = 2;
-            end
-          end
-      end
-  endfunction
-
-  always @(posedge clk) begin
-    logic [31:0] next_value;
+    // Timebase step
+    // The step comes after the grant taken at this edge is queued, in the same block. That grant
+    // was classed against the value the DUT samples at this edge, and it must still see the
+    // release note of the value the DUT samples at the next one.
     next_value = timebase;
     if (timebase_jump) begin
       next_value = timebase_jump_value;
@@ -551,10 +553,16 @@ module usmac_tb;
   end
 
   // Register port monitor
-  always @(posedge cfg_clk)
-    if (monitors_on && !cfg_rst_n
+  // Checked at both cfg_clk edges once cfg_rst_n has been low since the previous edge. A reset
+  // asserted on an edge must not be judged before the asynchronous clear it causes in that step.
+  bit cfg_reset_held;
+
+  always @(cfg_clk) begin
+    if (monitors_on && cfg_reset_held && !cfg_rst_n
         && (axil_awready || axil_wready || axil_arready || axil_bvalid || axil_rvalid))
       error("AXI4-Lite ready or valid high while cfg_rst_n is low");
+    cfg_reset_held = !cfg_rst_n;
+  end
 
   // AXI4-Lite master
   // Drives and samples on the falling edge of cfg_clk, so no read of a register output
@@ -2058,6 +2066,311 @@ module usmac_tb;
     drain_and_check();
   endtask
 
+  // Slot and write pair probes
+  // These read RTL hierarchy that the flat netlists do not keep, so only make sim defines
+  // INTERNAL_CHECKS. A scheduler credit is a pop on its way, a grant in one of the builder's two
+  // entries, or a dispatch whose report has not come back yet.
+`ifdef INTERNAL_CHECKS
+  function automatic int builder_grants(int channel);
+    case (channel)
+      0: return int'(dut.u_builder0.next_valid) + int'(dut.u_builder0.slot_valid)
+                + int'(dut.u_builder0.dispatch_valid);
+      1: return int'(dut.u_builder1.next_valid) + int'(dut.u_builder1.slot_valid)
+                + int'(dut.u_builder1.dispatch_valid);
+      2: return int'(dut.u_builder2.next_valid) + int'(dut.u_builder2.slot_valid)
+                + int'(dut.u_builder2.dispatch_valid);
+      default: return int'(dut.u_builder3.next_valid) + int'(dut.u_builder3.slot_valid)
+                      + int'(dut.u_builder3.dispatch_valid);
+    endcase
+  endfunction
+
+  function automatic bit both_entries_full(int channel);
+    case (channel)
+      0: return dut.u_builder0.next_valid && dut.u_builder0.slot_valid;
+      1: return dut.u_builder1.next_valid && dut.u_builder1.slot_valid;
+      2: return dut.u_builder2.next_valid && dut.u_builder2.slot_valid;
+      default: return dut.u_builder3.next_valid && dut.u_builder3.slot_valid;
+    endcase
+  endfunction
+
+  longint credit_errors;
+  longint pair_errors;
+  longint full_slot_cycles [CHANNELS];
+
+  always @(posedge clk) begin
+    if (monitors_on && !finished) begin
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        int held;
+        held = builder_grants(channel) + int'(dut.u_grant_sched.head_pop[channel])
+               + int'(dut.u_flow_mgr.dispatch_seen[channel]) + int'(dut.u_grant_sched.report_valid[channel]);
+        if (int'(dut.u_grant_sched.credit_used[channel]) != held) begin
+          credit_errors++;
+          if (credit_errors <= 5)
+            error($sformatf("channel %0d: credit %0d taken, %0d grants held or in flight", channel,
+                            dut.u_grant_sched.credit_used[channel], held));
+        end
+        if (both_entries_full(channel))
+          full_slot_cycles[channel]++;
+      end
+
+      for (int pair = 0; pair < 4; pair++)
+        if (dut.write_pair[pair] !== (dut.write_valid && (dut.write_bank[2:1] == 2'(pair)))) begin
+          pair_errors++;
+          if (pair_errors <= 5)
+            error($sformatf("write_pair 0b%04b with write_valid %0d and write_bank %0d", dut.write_pair,
+                            dut.write_valid, dut.write_bank));
+        end
+    end
+  end
+
+  // Faults for the probes
+  initial begin
+    if ($test$plusargs("break_pair") || $test$plusargs("break_credit")) begin
+      wait (cycle == 3000);
+      if ($test$plusargs("break_pair"))
+        force dut.write_pair = 4'b0001;
+      else
+        force dut.u_grant_sched.credit_used = '0;
+      @(posedge clk);
+      #(period_ns * 0.5);
+      if ($test$plusargs("break_pair"))
+        release dut.write_pair;
+      else
+        release dut.u_grant_sched.credit_used;
+    end
+  end
+`endif
+
+  // Different flows dispatched in one cycle
+  // The flow manager starts one operation every two cycles, so each first claim taken earlier in
+  // the same cycle puts the next channel's first word two cycles later.
+  task automatic test_four_dispatch();
+    int first_word_cycles = 10;
+    int claim_spacing = 2;
+
+    strict_timing = 1;
+    for (int channel = 0; channel < CHANNELS; channel++)
+      for (int i = 0; i < 4; i++)
+        queue_frame(48 + channel, 300);
+    wait_host_idle();
+    wait_cycles(200);
+    for (int count = 1; count <= CHANNELS; count++) begin
+      logic [23:0] due;
+      int first;
+      longint waits [$];
+
+      due = time_in(8);
+      first = grant_number;
+      for (int channel = 0; channel < count; channel++)
+        offer_grant(channel, 48 + channel, 200, due);
+      wait_channels_idle();
+      for (int channel = 0; channel < count; channel++) begin
+        segment item = grant_by_number(first + channel);
+        if (item == null || item.first_valid_cycle < 0 || item.release_edges.size() == 0) begin
+          error($sformatf("%0d channels due together: channel %0d gave no latency figure", count, channel));
+          continue;
+        end
+        waits.push_back(item.first_valid_cycle - item.release_edges[0]);
+        $display("%0d channels due together: channel %0d first word %0d cycles after the release edge", count,
+                 channel, waits[$]);
+      end
+      waits.sort();
+      foreach (waits[rank])
+        if (waits[rank] > first_word_cycles + claim_spacing * rank)
+          error($sformatf("%0d channels due together: first word %0d of the cycle came %0d cycles after the release edge, limit %0d",
+                          count, rank + 1, waits[rank], first_word_cycles + claim_spacing * rank));
+      wait_cycles(40);
+    end
+    drain_and_check();
+  endtask
+
+  // Grant behind one and behind two zero-length grants due at the same time
+  // The grant behind two lands only when the first one's credit is back.
+  task automatic test_zero_pair();
+    int behind_two_cycles = 18;
+
+    strict_timing = 1;
+    for (int channel = 0; channel < CHANNELS; channel++)
+      queue_frame(56 + channel, 1000);
+    wait_host_idle();
+    wait_cycles(200);
+    for (int zeros = 1; zeros <= 2; zeros++)
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        logic [23:0] due;
+        longint release_edge;
+        longint waited;
+        int limit;
+        int first;
+        segment item;
+
+        due = time_in(8);
+        first = grant_number;
+        for (int i = 0; i < zeros; i++)
+          offer_grant(channel, 56 + channel, 0, due);
+        offer_grant(channel, 56 + channel, 200, due);
+        while (timebase[23:0] != release_tick(due, lead_now()))
+          @(posedge clk);
+        release_edge = cycle;
+        wait_channels_idle();
+
+        item = grant_by_number(first + zeros);
+        if (item == null || item.first_valid_cycle < 0) begin
+          error($sformatf("channel %0d: grant behind %0d zero-length grants never started", channel, zeros));
+          continue;
+        end
+        waited = item.first_valid_cycle - release_edge;
+        limit = zeros == 1 ? latency_limit : behind_two_cycles;
+        $display("channel %0d: first word %0d cycles after the release edge behind %0d zero-length grants",
+                 channel, waited, zeros);
+        if (waited > limit)
+          error($sformatf("channel %0d: grant behind %0d zero-length grants started %0d cycles after its release edge, limit %0d",
+                          channel, zeros, waited, limit));
+        wait_cycles(40);
+      end
+    drain_and_check();
+  endtask
+
+  // Random grant bursts on all channels
+  // Lengths of 0, 1 to 7, 8, 9, ordinary and oversize, due in the past, at once or within a few
+  // ticks, so that both slot entries are often full.
+  function automatic int stress_length();
+    case ($urandom_range(9))
+      0, 9: return 0;
+      1: return $urandom_range(7, 1);
+      2: return 8;
+      3: return 9;
+      8: return $urandom_range(1200, 301);
+      default: return $urandom_range(600, 10);
+    endcase
+  endfunction
+
+  function automatic logic [23:0] stress_due();
+    case ($urandom_range(3))
+      0: return time_past();
+      1: return time_in(0);
+      default: return time_in($urandom_range(6, 1));
+    endcase
+  endfunction
+
+  task automatic stress_round(int cycles);
+    longint stop = cycle + cycles;
+    while (cycle < stop) begin
+      if ($urandom_range(15) == 0) begin
+        logic [23:0] due = stress_due();
+        for (int channel = 0; channel < CHANNELS; channel++)
+          if (channel_queue[channel].size() + grants_waiting[channel] < 6)
+            offer_grant(channel, 52 + $urandom_range(3), stress_length(), due);
+      end else begin
+        int channel = $urandom_range(3);
+        if (channel_queue[channel].size() + grants_waiting[channel] < 5) begin
+          logic [23:0] due = stress_due();
+          int burst = $urandom_range(4, 1);
+          for (int i = 0; i < burst; i++)
+            offer_grant(channel, 52 + $urandom_range(3), stress_length(), due + 24'($urandom_range(1) * i));
+        end
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic core_reset_now();
+    #(period_ns * (0.1 + 0.8 * real'($urandom_range(1000)) / 1000.0));
+    rst_n = 1'b0;
+    clear_core_expectations();
+    wait_cycles(4);
+    @(posedge clk);
+    #(period_ns * 0.2);
+    rst_n = 1'b1;
+    core_reset_released();
+    wait_core_ready();
+  endtask
+
+  task automatic test_slot_stress();
+    strict_timing = 1;
+    host_rate = 60;
+    frame_minimum = 64;
+    frame_maximum = 700;
+    background_flows = '{52, 53, 54, 55};
+    write_register(profile_address(3), {1'b1, 7'd0, 8'h5A, 2'b00, 14'd300});
+    wait_cycles(20);
+    background = 1;
+    stress_round(6000);
+
+    // Core reset with both entries full, channel 1 disabled
+    write_register(profile_address(1), {1'b0, 7'd0, 8'hFF, 2'b00, 14'd16383});
+    wait_cycles(20);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      for (int i = 0; i < 3; i++)
+        offer_grant(channel, 52 + channel, 100 + 50 * i, time_in(60));
+    wait_cycles(300);
+`ifdef INTERNAL_CHECKS
+    for (int channel = 0; channel < CHANNELS; channel++)
+      if (!both_entries_full(channel))
+        error($sformatf("channel %0d: slot not full at the core reset", channel));
+`endif
+    core_reset_now();
+    write_register(profile_address(1), PROFILE_RESET);
+    wait_cycles(20);
+    stress_round(6000);
+
+    // Register reset in mid-traffic, on a cfg_clk edge or between edges
+    fork
+      stress_round(3000);
+      begin
+        wait_cycles($urandom_range(2000, 200));
+        if ($urandom_range(1))
+          @(posedge cfg_clk);
+        else
+          #(period_ns * (0.1 + 0.8 * real'($urandom_range(1000)) / 1000.0));
+        cfg_reset_pulse($urandom_range(6, 2), 1);
+      end
+    join
+`ifdef INTERNAL_CHECKS
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      $display("channel %0d: both slot entries full in %0d cycles", channel, full_slot_cycles[channel]);
+      if (full_slot_cycles[channel] == 0)
+        error($sformatf("channel %0d: both slot entries never full", channel));
+    end
+`endif
+    drain_and_check();
+  endtask
+
+  // Timebase wrap with both entries full
+  task automatic test_slot_wrap();
+    logic [31:0] late_before [CHANNELS];
+    logic [31:0] value;
+    int first;
+
+    strict_timing = 1;
+    latency_checks = 1;
+    for (int channel = 0; channel < CHANNELS; channel++)
+      queue_frame(60 + channel, 600);
+    wait_host_idle();
+    wait_cycles(100);
+    timebase_jump_value = 32'h12FF_FF00;
+    timebase_jump = 1;
+    wait_cycles(30);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      read_register(late_address(channel), late_before[channel]);
+    first = grant_number;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      offer_grant(channel, 60 + channel, 0, 24'hFF_FFFE + 24'(lead_now()));
+      offer_grant(channel, 60 + channel, 200, 24'h00_0002 + 24'(lead_now() + channel));
+      offer_grant(channel, 60 + channel, 0, 24'h00_0020 + 24'(lead_now()));
+      offer_grant(channel, 60 + channel, 100, 24'h00_0020 + 24'(lead_now()));
+    end
+    wait_channels_idle();
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      segment item = grant_by_number(first + 4 * channel + 1);
+      if (item == null || item.release_edges.size() == 0)
+        error($sformatf("channel %0d: grant after the wrap was not released on time", channel));
+      read_register(late_address(channel), value);
+      if (value != late_before[channel])
+        error($sformatf("LATE_%0d went from %0d to %0d across the wrap", channel, late_before[channel], value));
+    end
+    drain_and_check();
+  endtask
+
   // Watchdog
   initial begin
     wait (monitors_on);
@@ -2218,6 +2531,10 @@ module usmac_tb;
       "late": test_late();
       "collision": test_collision();
       "release_gap": test_release_gap();
+      "four_dispatch": test_four_dispatch();
+      "zero_pair": test_zero_pair();
+      "slot_stress": test_slot_stress();
+      "slot_wrap": test_slot_wrap();
       default: board.error($sformatf("no run named %s", test_name));
     endcase
     finish_run();
