@@ -347,7 +347,9 @@ package usmac_model;
     // At a frame boundary the next bytes are the flow's next frame, whole or cut at the segment's end,
     // or pad up to the next word boundary of the segment. The frame is tried first and the pad only
     // when the rest of the payload does not parse, so a frame that begins with pad bytes is still
-    // placed right.
+    // placed right. A frame after a pad run comes from a poll, which needs at least 4 bytes of the
+    // grant left, so no frame is tried there in the last word. Otherwise a frame that begins with the
+    // pad byte would be taken for the last pad bytes of a segment.
     function bit parse_payload(segment item, flow_stream stream, bit start_of_frame, int left, int room,
                                ref payload_piece pieces[$], output string failure, output longint stopped);
       int offset = 0;
@@ -386,6 +388,8 @@ package usmac_model;
 
         if (pad_end > room)
           pad_end = room;
+        if (pieces.size() && pieces[$].pad && room - offset < 4)
+          index = -1;
         if (index >= 0) begin
           frame_count = int'(stream.frame_end[index] - position);
           if (frame_count > room - offset)

@@ -2297,6 +2297,9 @@ module usmac_tb;
     stress_round(6000);
 
     // Core reset with both entries full, channel 1 disabled
+    // The stress grants must be gone first, or a channel that is still sending them has an entry
+    // in refill when the slots are checked.
+    wait_channels_idle();
     write_register(profile_address(1), {1'b0, 7'd0, 8'hFF, 2'b00, 14'd16383});
     wait_cycles(20);
     for (int channel = 0; channel < CHANNELS; channel++)
