@@ -65,10 +65,7 @@
       "+test=walk_release",
       "+test=four_flows",
       "+test=late",
-      "+test=collision",
-      "+test=four_dispatch",
-      "+test=zero_pair",
-      "+test=slot_wrap"
+      "+test=collision"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2528,10 +2528,17 @@ module usmac_tb;
       "short_grants": begin
         test_short_grants();
         test_release_gap();
+        test_zero_pair();
       end
       "walk_release": test_walk_release();
-      "four_flows": test_four_flows();
-      "late": test_late();
+      "four_flows": begin
+        test_four_flows();
+        test_four_dispatch();
+      end
+      "late": begin
+        test_late();
+        test_slot_wrap();
+      end
       "collision": test_collision();
       "release_gap": test_release_gap();
       "four_dispatch": test_four_dispatch();
