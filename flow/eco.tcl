@@ -27,6 +27,34 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# Rebuffer chains
+# The global-route repair can string rebuffer cells in series on a side path (route-7: 16 from builder 1's data_left
+# to its spare_data, -0.294 ns). Every rebuffer cell that drives or is driven by another through a net of its own is
+# removed here, before the incremental global route starts, since remove_buffers crashes inside one. The merged nets
+# are routed again with the rest.
+set chained {}
+foreach inst [$block getInsts] {
+  if {![string match rebuffer* [$inst getName]]} continue
+  set net [[$inst findITerm A] getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [llength [$net getITerms]] != 2} continue
+  if {[string match rebuffer* [[$driver getInst] getName]]} {
+    dict set chained [$inst getName] 1
+    dict set chained [[$driver getInst] getName] 1
+  }
+}
+set chain_nets {}
+dict for {name flag} $chained {
+  foreach pin {A X} {
+    dict set chain_nets [[[[$block findInst $name] findITerm $pin] getNet] getName] 1
+  }
+}
+puts "ECO: [dict size $chained] rebuffer cells in chains"
+if {[dict size $chained] > 0} {
+  remove_buffers {*}[dict keys $chained]
+  puts [format "without the chains: setup %.3f ns at slow" [sta::worst_slack -max -corner slow]]
+}
+
 # Repair
 source flow/fastroute.tcl
 remove_fillers
@@ -60,6 +88,12 @@ foreach inst [$block getInsts] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} continue
     dict set touched [$net getName] $net
+  }
+}
+dict for {name flag} $chain_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set touched $name $net
   }
 }
 dict for {name net} $touched {
