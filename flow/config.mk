@@ -100,7 +100,7 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_ste
 # crashes inside an incremental global route (GlobalRouter::removeNet), so the ECO removes such chains on the routed
 # database instead, and the floor leaves room for them.
 export POST_GLOBAL_ROUTE_TCL = flow/route_gate.tcl
-export USMAC_ROUTE_SETUP_FLOOR = -0.3
+export USMAC_ROUTE_SETUP_FLOOR = -0.35
 
 # Repair at global route
 # Route-1 read +0.006 ns after this repair and -0.794 ns once extracted, and route-6 +0.052 and -1.655 ns, mostly on
