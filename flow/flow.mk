@@ -80,37 +80,22 @@ endef
 $(FLOW_RESULTS)/6_final_slow.spef $(FLOW_RESULTS)/6_final_fast.spef &: $(FLOW_STAMPS)/extract.hash $(FLOW_RESULTS)/6_final.gds
 	$(call extract_corners,base,$(FLOW_RESULTS))
 
-# Timing ECO on the routed database, in two rounds of the same repair, each on the previous layout's extraction
-# (flow variants eco and eco2)
+# Timing ECO on the routed database, on the extraction at sign-off's corners, finished as the flow variant eco
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/usmac/eco
-ECO2_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/usmac/eco2
-FINAL_RESULTS = $(ECO2_RESULTS)
-
-define eco_round
-	mkdir -p $(@D)
-	rm -f $@
-	ECO_START_DB=$(2)/6_final.odb ECO_SPEF_STEM=$(2)/6_final \
-	  $(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
-	test -f $@
-endef
+FINAL_RESULTS = $(ECO_RESULTS)
 
 $(ECO_RESULTS)/6_1_fill.odb: $(FLOW_STAMPS)/eco.hash $(FLOW_RESULTS)/6_final_slow.spef $(FLOW_RESULTS)/6_final_fast.spef
-	$(call eco_round,eco,$(FLOW_RESULTS))
+	mkdir -p $(@D)
+	rm -f $@
+	ECO_START_DB=$(FLOW_RESULTS)/6_final.odb ECO_SPEF_STEM=$(FLOW_RESULTS)/6_final \
+	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
+	test -f $@
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 $(ECO_RESULTS)/6_final_slow.spef $(ECO_RESULTS)/6_final_fast.spef &: $(FLOW_STAMPS)/extract.hash $(ECO_RESULTS)/6_final.gds
 	$(call extract_corners,eco,$(ECO_RESULTS))
-
-$(ECO2_RESULTS)/6_1_fill.odb: $(FLOW_STAMPS)/eco.hash $(ECO_RESULTS)/6_final_slow.spef $(ECO_RESULTS)/6_final_fast.spef
-	$(call eco_round,eco2,$(ECO_RESULTS))
-
-$(ECO2_RESULTS)/6_final.gds: $(ECO2_RESULTS)/6_1_fill.odb
-	$(ORFS) FLOW_VARIANT=eco2 do-6_report do-gds
-
-$(ECO2_RESULTS)/6_final_slow.spef $(ECO2_RESULTS)/6_final_fast.spef &: $(FLOW_STAMPS)/extract.hash $(ECO2_RESULTS)/6_final.gds
-	$(call extract_corners,eco2,$(ECO2_RESULTS))
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -119,7 +104,7 @@ cts: $(FLOW_RESULTS)/4_cts.odb
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 route: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_RESULTS)/6_final.gds
-eco: $(ECO2_RESULTS)/6_final.gds $(ECO2_RESULTS)/6_final_slow.spef
+eco: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final_slow.spef
 
 # Placed views for the floorplan check and the picture
 FLOW_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \

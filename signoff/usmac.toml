@@ -9,9 +9,9 @@ related_clocks = [["clk", "cfg_clk"]]
 [limits]
 size_ratio = 1.16
 
-# The layout is the second ECO round's by default; -D layout=eco or base signs off an earlier one.
+# The layout is the ECO's by default; -D layout=base signs off the routed layout before it.
 [vars]
-layout = "eco2"
+layout = "eco"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/usmac/base/1_2_yosys.v"
