@@ -11,11 +11,12 @@ Metal5 and TopMetal1. TopMetal2 belongs to the chip, which feeds the block
 through five taps per rail. The port protocols, the register map and the
 reset behaviour are specified in the Dervio-USMAC Interface document.
 
-Figures marked (route-6) come from the current layout, route-6 after its
-third ECO round (layout eco3 of commit eb1180c, RTL of 559c364), which is not
-signed off. Figures marked (eco-1) come from the layout of the previous RTL
-(run eco-1 of commit 0b09717) and have not been measured again: the clock
-table and the budget example below.
+Figures marked (route-7) come from the current layout, route-7 before its ECO
+(layout base, flow of commit 7563a75, RTL of 2f8dc3b), which is not signed off.
+Figures marked (route-6) come from the layout of the previous RTL (route-6
+after its third ECO round, commit eb1180c) and figures marked (eco-1) from the
+one before it (commit 0b09717). Neither has been measured again on route-7: the
+model optimism table, the clock table and the budget example below.
 
 Pins
 ====
@@ -136,19 +137,19 @@ the taps.
      - Block drop at 1.25 times
      - Left for the chip
    * - VDD
-     - 7.03 mV (0.59%) (route-6)
-     - 8.79 mV
-     - 15.21 mV
+     - 7.06 mV (0.59%) (route-7)
+     - 8.83 mV
+     - 15.17 mV
    * - VSS
-     - 13.92 mV (1.16%) (route-6)
-     - 17.40 mV
-     - 6.60 mV
+     - 15.02 mV (1.25%) (route-7)
+     - 18.77 mV
+     - 5.23 mV
 
-The virus power is 127.3 mW at typ_1p20V_25C (route-6), so each rail carries
-about 106 mA, or 133 mA at 1.25 times. The worst VSS point is a clock buffer
-near the middle of the die (x = 1,111 um, y = 1,036 um), and the worst VDD
-point lies in builder 2's clock tree in the south (x = 2,151 um, y = 525 um),
-so the chip should keep its own VSS drop small.
+The virus power is 131.5 mW at typ_1p20V_25C (route-7), so each rail carries
+about 110 mA, or 137 mA at 1.25 times. The worst VSS point is a clock buffer
+near the middle of the die (x = 1,581 um, y = 945 um), and the worst VDD point
+lies in builder 0's clock tree in the south (x = 1,734 um, y = 419 um), so the
+chip should keep its own VSS drop small.
 
 Clocks
 ======
@@ -465,12 +466,14 @@ compare them with the built ones.
      - the step fails unless sign-off read this database and this commit's
        bench and RTL
 
-The views in the repository today were built from the route-6 eco3 layout
-(commit eb1180c), with its sign-off run signoff-4 as the source of ``ir/``. The
-abstract is unchanged from eco-1's, since the outline, pins and taps are.
-The abstract check passed all ten taps, and the model checks passed all 410
-budgeted ports at every corner, the worst within 0.0054 ns (slow), 0.0053 ns
-(typical) and 0.0051 ns (fast). The SRAM views of the kit have their fast corner at -55 C
+The views in the repository today were built from the route-7 base layout
+(``make handoff-copy FINAL_RESULTS=build/flow/results/ihp-sg13g2/usmac/base``,
+flow of commit 7563a75), with its sign-off run signoff-5 as the source of
+``ir/``. The abstract is unchanged from eco-1's, since the outline, pins and
+taps are. The abstract check passed all ten taps, and the model checks passed
+all 410 budgeted ports at every corner, the worst within 0.0055 ns (slow),
+0.0052 ns (typical) and 0.0052 ns (fast). The SRAM views of the kit have their
+fast corner at -55 C
 and the cells at -40 C, so the fast model pairs the two.
 
 The IR figures come from the bench run ``+test=workload`` (all four channels
@@ -479,7 +482,7 @@ payload is random) on the final netlist, with ``+verilator+seed+1``, at
 8.138 ns. Power is taken over the sustained window of the run, 37,707 to
 171,040 ns (30,641 ``clk`` cycles, without the fill and drain), at
 typ_1p20V_25C, which is the only corner at which sign-off reports power. The
-bench and RTL are those of commit 42a40c1.
+bench and RTL are those of commit 7563a75 (RTL of 2f8dc3b).
 
 Open items
 ==========
@@ -492,27 +495,22 @@ and each is also listed with its cause in ``signoff/pending``.
    :widths: 30 70
 
    * - Item
-     - Figure (route-6)
-   * - hold at slow
-     - -0.054 ns on one bank 6 write data input; setup is met in both modes
-       (+0.024 ns)
-   * - capacitance and fanout
-     - 14 pins over 300 fF at slow; the clock trunk buffer ``clk_trunk_2``
-       drives 9 loads against 8
+     - Figure (route-7)
+   * - setup and hold
+     - setup -0.298 ns at slow on bank 1's read data (22 endpoints); hold
+       -0.120 ns at fast (84 endpoints) and -0.044 ns at slow, before the ECO
+   * - slew, capacitance and fanout
+     - 13 pins over slew and 8 over capacitance at slow; 75 clock buffers
+       drive 16 loads against 8
    * - clock slew
-     - one register clock pin at 219.2 ps against 150 ps at typical
-   * - clock skew on the registers
-     - 0.763 ns against 0.6 ns; insertion 2.745 ns (``clk``) and 2.574 ns
-       (``cfg_clk``) meet 3.0 ns
-   * - early macro branch
-     - banks 0, 1, 2, 4 to 7 from 0.352 to 0.593 ns and the link RAM 0.523 ns
-       ahead of the register mean, against 0.6 to 1.0 ns; bank 3, the flow
-       table and the grant tables are in their windows
-   * - release gap case of the bench
-     - a grant behind a zero-length grant starts 16 cycles after its release
-       edge, against 12, on the RTL and both gate-level netlists
+     - 158 register clock pins over 150 ps at typical, worst 565 ps
+   * - clock skew and insertion
+     - 1.078 ns skew and 3.205 ns insertion on ``clk`` against 0.6 and
+       3.0 ns; ``cfg_clk`` 0.329 ns and 2.485 ns
+   * - early macro branch and ``cfg_clk`` balance
+     - banks and link RAM 0.688 to 0.925 ns ahead of the register mean and in
+       their window; the flow table 0.592 ns against 0.6 ns; the ``cfg_clk``
+       crossing registers 0.226 ns ahead of the ``clk`` ones against 0.1 ns
    * - timing models without derates
      - up to 0.575 ns of setup and 0.369 ns of hold optimism at the inputs,
-       slow corner, as in the table above
-   * - IR drop left for the chip
-     - 6.60 mV on VSS at 1.25 times the virus power
+       slow corner (route-6, not measured again)

@@ -351,3 +351,36 @@ fast_1p32V_m40C. A dash means the stage did not produce the figure.
      - no marker (main rules)
      - 0 pins over slew, 14 over capacitance; IR 1.16% VSS at 127.3 mW
      - route_6.rst
+   * - rc-1
+     - f2c6e76, on route-6's databases
+     - global route of route-6 again outside the flow, per-net comparison with the extraction
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - long nets 1.3 to 1.5 times their global-route capacitance; Metal5 fitted at 0.218 fF/um against the platform's 0.086
+     - rc_1.rst
+   * - route-7
+     - 7563a75 (flow), RTL of 2f8dc3b
+     - detailed route and extraction (layout base); the gate passed at the fourth try
+     - -0.298 (gate -0.294)
+     - -0.298 (signoff-5)
+     - -1.18 (22 endpoints, flow)
+     - -0.120 (84 endpoints)
+     - 0, after 15 extra rounds
+     - no marker (main rules)
+     - 13 pins over slew, 8 over capacitance; 75 clock buffers at fanout 16; IR 1.25% VSS at 131.5 mW
+     - route_7.rst
+   * - route-7 eco
+     - 7563a75, on route-7
+     - ECO repair read +0.088 setup and +0.100 hold before routing; detailed route had not converged (114 violations in round 34)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - route_7.rst
