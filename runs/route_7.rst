@@ -177,3 +177,13 @@ empty start while the flow changed at global route (the four tries above), and t
 sign-off run read the layout before the ECO. ``make scan-check-final`` passed on the base
 layout's netlist (16 chains), and ``make xcheck`` passed on 2f8dc3b. No ``--release`` run
 was made.
+
+IR maps
+-------
+
+``make handoff FINAL_RESULTS=build/flow/results/ihp-sg13g2/usmac/base`` after signoff-5
+(``build/handoff/ir/``, copied here). Of the 131.5 mW, the clock network takes 62.6 mW.
+
+.. image:: route_7_ir_VSS.png
+
+.. image:: route_7_ir_VDD.png
