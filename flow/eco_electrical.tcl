@@ -92,7 +92,7 @@ dict for {pin_name master} $electrical_stuck {
   incr buffered
 }
 puts "electrical sizing: [dict size $electrical_resized] cells sized up, $buffered SRAM outputs buffered,\
-      [llength [usmac_electrical_violators]] pins still over at slow"
+      [llength [usmac_electrical_violators]] pins still over at slow, buffered nets on their old extraction"
 dict for {pin master} $electrical_stuck {
   puts "electrical sizing: no stronger $master for $pin"
 }

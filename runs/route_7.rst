@@ -106,6 +106,11 @@ outputs, repaired setup by sizing and hold to 0.1 ns, and read::
    after the repair: setup 0.088 ns at slow, hold 0.100 ns, with new nets unextracted
    ECO: 4015 nets to route again
 
+Before this run, the electrical sizing was tried on route-6's eco3 database outside the flow: 6 cells sized up
+cleared its 6 standard-cell capacitance misses with setup unchanged at +0.024 ns, and 8 SRAM outputs
+got buffers. The count of pins still over that it prints includes the buffered SRAM outputs,
+whose nets keep their old extraction until they are routed again.
+
 Four electrical misses had no stronger cell in their family (two ``sg13g2_a21oi_2``,
 ``sg13g2_sdfrbpq_2`` and ``sg13g2_buf_16``), so their loads would have to be split.
 Detailed routing of the 4,015 nets did not converge in the time there was: after 27 rounds

@@ -29,7 +29,7 @@ The ECO round of route-7 did not finish its detailed route in this round
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, workload run | 8.0 bytes/cycle | 8.000 | signoff-5 |
-| Dispatch to first burst word, without contention | 12 cycles | 10 in the latency run; 11 behind one zero-length grant | signoff-5 |
+| Dispatch to first burst word, without contention | 12 cycles | 10 in the latency run (signoff-5); 11 behind one zero-length grant (`make sim` at b853286) | signoff-5, `make sim` |
 | Bench runs, RTL | all pass | 16 of 16 items (twelve runs) | signoff-5 |
 | Line and branch coverage | 90% | 99.856% and 99.323% | signoff-5 |
 | Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, all control mutants | signoff-5 |
