@@ -21,35 +21,86 @@ read_spef -corner fast $::env(ECO_SPEF_STEM)_fast.spef
 puts [format "before the ECO: setup %.3f ns, TNS %.2f ns at slow; hold %.3f ns" [sta::worst_slack -max -corner slow] \
         [sta::total_negative_slack -max -corner slow] [sta::worst_slack -min]]
 
-# Cells and places before the repair
+# Cells, places and nets before the repair
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
+proc usmac_eco_net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+  }
+  return $pins
+}
+set pins_before [usmac_eco_net_pins $block]
 
 # Rebuffer chains
 # The global-route repair can string rebuffer cells in series on a side path (route-7: 16 from builder 1's data_left
 # to its spare_data, -0.294 ns). Every rebuffer cell that drives or is driven by another through a net of its own is
-# removed here, before the incremental global route starts, since remove_buffers crashes inside one. The merged nets
-# are routed again with the rest.
-set chained {}
+# removed here, before the incremental global route starts, since remove_buffers crashes inside one. A chain whose
+# pins' box overlaps a macro stays: route-7's first ECO merged one that ran round the banks 4 to 7 into a single
+# net, and the incremental global route then sent it upright over the banks on Metal5, across the macros' straps
+# (57 shorts with VDD and VSS on that net alone).
+set chain_of {}
 foreach inst [$block getInsts] {
   if {![string match rebuffer* [$inst getName]]} continue
   set net [[$inst findITerm A] getNet]
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || [llength [$net getITerms]] != 2} continue
-  if {[string match rebuffer* [[$driver getInst] getName]]} {
-    dict set chained [$inst getName] 1
-    dict set chained [[$driver getInst] getName] 1
+  set previous [[$driver getInst] getName]
+  if {[string match rebuffer* $previous]} {
+    dict set chain_of [$inst getName] $previous
+    if {![dict exists $chain_of $previous]} {
+      dict set chain_of $previous $previous
+    }
   }
 }
-set chain_nets {}
-dict for {name flag} $chained {
-  foreach pin {A X} {
-    dict set chain_nets [[[[$block findInst $name] findITerm $pin] getNet] getName] 1
+proc usmac_chain_head {chain_of name} {
+  while {[dict get $chain_of $name] ne $name} {
+    set name [dict get $chain_of $name]
+  }
+  return $name
+}
+set chains {}
+dict for {name previous} $chain_of {
+  dict lappend chains [usmac_chain_head $chain_of $name] $name
+}
+set macro_boxes [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
+set chained {}
+set kept 0
+dict for {head members} $chains {
+  set xs {}
+  set ys {}
+  foreach name $members {
+    foreach pin {A X} {
+      foreach iterm [[[[$block findInst $name] findITerm $pin] getNet] getITerms] {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+  }
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set x1 [tcl::mathfunc::max {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set y1 [tcl::mathfunc::max {*}$ys]
+  set crosses 0
+  foreach box $macro_boxes {
+    if {$x0 < [$box xMax] && $x1 > [$box xMin] && $y0 < [$box yMax] && $y1 > [$box yMin]} {
+      set crosses 1
+    }
+  }
+  if {$crosses} {
+    incr kept [llength $members]
+    continue
+  }
+  foreach name $members {
+    dict set chained $name 1
   }
 }
-puts "ECO: [dict size $chained] rebuffer cells in chains"
+puts "ECO: [dict size $chained] rebuffer cells in chains removed, $kept kept in chains across a macro's box"
 if {[dict size $chained] > 0} {
   remove_buffers {*}[dict keys $chained]
   puts [format "without the chains: setup %.3f ns at slow" [sta::worst_slack -max -corner slow]]
@@ -65,6 +116,7 @@ global_route -start_incremental
 # such buffers then drove long routed nets (fanout42665, an sg13g2_buf_1, at 0.44 pF), and the round came out 1.4 ns
 # short of its own estimate. A resized cell keeps its net's extracted wire, so setup, capacitance and slew are
 # repaired by sizing and pin swaps alone, which route-6's third round timed to 10 ps. Only hold buffers are new.
+source flow/eco_clock.tcl
 source flow/eco_electrical.tcl
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 
@@ -77,7 +129,8 @@ puts [format "after the repair: setup %.3f ns at slow, hold %.3f ns, with new ne
 detailed_placement
 check_placement -verbose
 
-# Wires of every net on a new, resized or moved cell are taken out, so that the router connects them again
+# Wires of every net on a new, resized or moved cell, and of every net whose pins changed, are taken out, so that
+# the router connects them again
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -90,10 +143,9 @@ foreach inst [$block getInsts] {
     dict set touched [$net getName] $net
   }
 }
-dict for {name flag} $chain_nets {
-  set net [$block findNet $name]
-  if {$net ne "NULL"} {
-    dict set touched $name $net
+dict for {name pins} [usmac_eco_net_pins $block] {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    dict set touched $name [$block findNet $name]
   }
 }
 dict for {name net} $touched {

@@ -6,9 +6,9 @@
 
 proc usmac_electrical_violators {} {
   set pins {}
-  foreach check {-max_capacitance -max_slew} {
+  foreach {check corner} {-max_capacitance slow -max_slew slow -max_slew fast} {
     sta::redirect_string_begin
-    report_check_types $check -violators -corner slow
+    report_check_types $check -violators -corner $corner
     set text [sta::redirect_string_end]
     foreach line [split $text "\n"] {
       if {[string match "*(VIOLATED)*" $line]} {
@@ -67,32 +67,50 @@ for {set round 0} {$round < 4} {incr round} {
   if {$changed == 0} break
 }
 
-# SRAM outputs
+# Loads split
 # An SRAM data output allows 64 fF. One over it gets a buffer just outside the macro's pin edge, which takes over
-# the long wire to the capture register.
+# the long wire to the capture register. A cell already the strongest of its family has its loads cut in two, and
+# each half gets a buffer at its centre, so that the driver keeps only the wire to the two buffers.
 set buffered 0
+set split 0
 dict for {pin_name master} $electrical_stuck {
   set pin [get_pins $pin_name]
   set iterm [sta::sta_to_db_pin $pin]
   set inst [$iterm getInst]
-  if {![[$inst getMaster] isBlock]} continue
-  lassign [$iterm getAvgXY] found x y
-  set box [$inst getBBox]
-  set step [expr {5 * [[ord::get_db_block] getDbUnitsPerMicron]}]
-  if {$y - [$box yMin] < [$box yMax] - $y} {
-    set y [expr {[$box yMin] - $step}]
-  } else {
-    set y [expr {[$box yMax] + $step}]
-  }
+  set net [$iterm getNet]
   set units [[ord::get_db_block] getDbUnitsPerMicron]
-  insert_buffer -net [get_nets -of_objects $pin] -buffer_cell sg13g2_buf_4 \
-    -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
-    -buffer_name eco_sram_out_$buffered -net_name eco_sram_out_$buffered
-  dict unset electrical_stuck $pin_name
-  incr buffered
+  if {[[$inst getMaster] isBlock]} {
+    lassign [$iterm getAvgXY] found x y
+    set box [$inst getBBox]
+    set step [expr {5 * $units}]
+    if {$y - [$box yMin] < [$box yMax] - $y} {
+      set y [expr {[$box yMin] - $step}]
+    } else {
+      set y [expr {[$box yMax] + $step}]
+    }
+    insert_buffer -net [get_nets -of_objects $pin] -buffer_cell sg13g2_buf_4 \
+      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+      -buffer_name eco_sram_out_$buffered -net_name eco_sram_out_$buffered
+    incr buffered
+  } else {
+    set loads [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+    if {[llength $loads] == 1} {
+      # one far load: a buffer half way
+      lassign [usmac_eco_point $iterm] x0 y0
+      lassign [usmac_eco_point [lindex $loads 0]] x1 y1
+      set groups [list [list $loads [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]]
+    } else {
+      set groups [lmap group [usmac_eco_groups $loads [expr {([llength $loads] + 1) / 2}] [expr {1 << 40}]] {
+        list $group {*}[usmac_eco_group_centre $group]
+      }]
+    }
+    foreach group $groups {
+      lassign $group members x y
+      usmac_insert_before_loads sg13g2_buf_8 eco_load_split_$split $net $members $x $y
+      incr split
+    }
+  }
+  puts "electrical sizing: $pin_name is on the strongest $master, buffered"
 }
 puts "electrical sizing: [dict size $electrical_resized] cells sized up, $buffered SRAM outputs buffered,\
-      [llength [usmac_electrical_violators]] pins still over at slow, buffered nets on their old extraction"
-dict for {pin master} $electrical_stuck {
-  puts "electrical sizing: no stronger $master for $pin"
-}
+      $split split buffers added, [llength [usmac_electrical_violators]] pins still over, new nets unextracted"
