@@ -37,74 +37,9 @@ proc usmac_eco_net_pins {block} {
 set pins_before [usmac_eco_net_pins $block]
 
 # Rebuffer chains
-# The global-route repair can string rebuffer cells in series on a side path (route-7: 16 from builder 1's data_left
-# to its spare_data, -0.294 ns). Every rebuffer cell that drives or is driven by another through a net of its own is
-# removed here, before the incremental global route starts, since remove_buffers crashes inside one. A chain whose
-# pins' box overlaps a macro stays: route-7's first ECO merged one that ran round the banks 4 to 7 into a single
-# net, and the incremental global route then sent it upright over the banks on Metal5, across the macros' straps
-# (57 shorts with VDD and VSS on that net alone).
-set chain_of {}
-foreach inst [$block getInsts] {
-  if {![string match rebuffer* [$inst getName]]} continue
-  set net [[$inst findITerm A] getNet]
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [llength [$net getITerms]] != 2} continue
-  set previous [[$driver getInst] getName]
-  if {[string match rebuffer* $previous]} {
-    dict set chain_of [$inst getName] $previous
-    if {![dict exists $chain_of $previous]} {
-      dict set chain_of $previous $previous
-    }
-  }
-}
-proc usmac_chain_head {chain_of name} {
-  while {[dict get $chain_of $name] ne $name} {
-    set name [dict get $chain_of $name]
-  }
-  return $name
-}
-set chains {}
-dict for {name previous} $chain_of {
-  dict lappend chains [usmac_chain_head $chain_of $name] $name
-}
-set macro_boxes [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
-set chained {}
-set kept 0
-dict for {head members} $chains {
-  set xs {}
-  set ys {}
-  foreach name $members {
-    foreach pin {A X} {
-      foreach iterm [[[[$block findInst $name] findITerm $pin] getNet] getITerms] {
-        lassign [[$iterm getInst] getLocation] x y
-        lappend xs $x
-        lappend ys $y
-      }
-    }
-  }
-  set x0 [tcl::mathfunc::min {*}$xs]
-  set x1 [tcl::mathfunc::max {*}$xs]
-  set y0 [tcl::mathfunc::min {*}$ys]
-  set y1 [tcl::mathfunc::max {*}$ys]
-  set crosses 0
-  foreach box $macro_boxes {
-    if {$x0 < [$box xMax] && $x1 > [$box xMin] && $y0 < [$box yMax] && $y1 > [$box yMin]} {
-      set crosses 1
-    }
-  }
-  if {$crosses} {
-    incr kept [llength $members]
-    continue
-  }
-  foreach name $members {
-    dict set chained $name 1
-  }
-}
-puts "ECO: [dict size $chained] rebuffer cells in chains removed, $kept kept in chains across a macro's box"
-if {[dict size $chained] > 0} {
-  remove_buffers {*}[dict keys $chained]
-  puts [format "without the chains: setup %.3f ns at slow" [sta::worst_slack -max -corner slow]]
-}
+# Removing the global-route repair's rebuffer chains here was tried on route-7 (eco-3) and is out of the recipe: each
+# removal merges nets that this session then times without wire (setup read -0.298 ns both before and after 70 cells
+# came out), and eco-3 came out 0.5 ns worse once routed (runs/eco_3.rst).
 
 # Repair
 source flow/fastroute.tcl
@@ -116,7 +51,8 @@ global_route -start_incremental
 # such buffers then drove long routed nets (fanout42665, an sg13g2_buf_1, at 0.44 pF), and the round came out 1.4 ns
 # short of its own estimate. A resized cell keeps its net's extracted wire, so setup, capacitance and slew are
 # repaired by sizing and pin swaps alone, which route-6's third round timed to 10 ps. Only hold buffers are new.
-source flow/eco_clock.tcl
+# The clock tree is left as routed: eco-3 split and buffered clock nets here, and its new clock wires, timed without
+# wire, moved clock arrivals by up to 0.8 ns once routed (runs/eco_3.rst).
 source flow/eco_electrical.tcl
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 
