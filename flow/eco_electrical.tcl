@@ -4,6 +4,48 @@
 # routed nets (0.44 pF at 2.8 ns). A driver that only changes size keeps its net's extracted wire, so each driver
 # over its capacitance or slew limit at slow steps up through the drive strengths of its own family here instead.
 
+source flow/netlist_edit.tcl
+
+# Where a pin lies, from its shapes, or the cell origin where it has none
+proc usmac_eco_point {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+
+# Loads cut at the median across the wider side of their box until each group has at most max_count loads and a
+# half perimeter of at most max_extent (database units)
+proc usmac_eco_groups {iterms max_count max_extent} {
+  set points [lmap iterm $iterms {list $iterm {*}[usmac_eco_point $iterm]}]
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $iterms] <= 1 || ([llength $iterms] <= $max_count && $width + $height <= $max_extent)} {
+    return [list $iterms]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
+  set middle [expr {[llength $sorted] / 2}]
+  set groups {}
+  foreach half [list [lrange $sorted 0 [expr {$middle - 1}]] [lrange $sorted $middle end]] {
+    lappend groups {*}[usmac_eco_groups [lmap point $half {lindex $point 0}] $max_count $max_extent]
+  }
+  return $groups
+}
+
+proc usmac_eco_group_centre {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [usmac_eco_point $iterm] px py
+    incr x $px
+    incr y $py
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
 proc usmac_electrical_violators {} {
   set pins {}
   foreach {check corner} {-max_capacitance slow -max_slew slow -max_slew fast} {
