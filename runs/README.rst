@@ -384,3 +384,25 @@ fast_1p32V_m40C. A dash means the stage did not produce the figure.
      - \-
      - \-
      - route_7.rst
+   * - eco-3
+     - 1bef7ba, ``make signoff`` from an empty folder
+     - route-7 rebuilt to the same figures; ECO with clock splits, 239 local clock buffers and chain removal; stopped in sign-off
+     - -0.804 (ECO's own estimate +0.098)
+     - \-
+     - -8.04 (56 endpoints)
+     - -0.679 at fast, -0.641 at slow (655 endpoints)
+     - \-
+     - \-
+     - 34 pins over slew, 14 over capacitance; clk skew 2.033 ns, insertion 4.223 ns
+     - eco_3.rst
+   * - eco-4
+     - e841d91, on route-7 (eco-3's build folder)
+     - ECO by sizing, electrical repair and hold buffers; routed clean and extracted; ``signoff run --only slack,electrical,clocks``
+     - +0.020 (+0.029 in func; ECO's own estimate +0.088)
+     - +0.029 (slack, electrical and clocks only)
+     - 0.00
+     - +0.054 at fast, +0.074 at slow
+     - \-
+     - \-
+     - no pin over slew, 1 over capacitance (flow); clk skew 1.078 ns, insertion 3.204 ns
+     - eco_4.rst

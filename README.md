@@ -9,7 +9,7 @@ burst ports to the upstream PHY. It is one flat block, `usmac`, in IHP SG13G2 at
 
 ![Routed layout](doc/usmac_layout.png)
 
-Routed layout of route-7 before its ECO (layout base, flow of commit 7563a75, RTL of
+Routed layout of route-7 after its ECO (eco-4, flow of commit e841d91, RTL of
 2f8dc3b, `make doc-image`): banks in two mirrored columns facing their pin channels, grant
 tables along the north edge, the flow table above the link RAM in the centre strip, the
 crossbar below them, and the builders with all stream and burst pins along the south edge.
@@ -17,14 +17,23 @@ The picture shows the cell area filled, since fill cells cover every free site.
 
 ## Targets
 
-The block is **not signed off**. The layout figures below come from route-7, the first
-routed layout of the current RTL, before its ECO (layout base), and from its sign-off run
-signoff-5 (`signoff run signoff/usmac.toml -D layout=base -j 8 --record` on the flow and
-RTL of commit 7563a75, with the hand-off models rebuilt from that layout), recorded in
-`runs/signoff.csv`. That run reads SIGNOFF OPEN, with 27 checks passed and slack, clocks
-and electrical open. The function figures come from the same run.
-The ECO round of route-7 did not finish its detailed route in this round
-(`runs/route_7.rst`).
+The block is **not signed off**. The current layout is eco-4, route-7 after its ECO (flow of
+commit e841d91, RTL of 2f8dc3b, `runs/eco_4.rst`). Its timing and electrical figures come
+from `signoff run signoff/usmac.toml --only slack,electrical,clocks -j 8 --out
+build/signoff/eco4` (SIGNOFF PARTIAL, with slack and electrical open), its clock figures
+from `scripts/check_clocks.tcl`, and its scan figure from `make scan-check-final`.
+Everything else (function, layout, DRC, LVS, IR, the outline) comes from signoff-5, the
+full run on route-7 before its ECO (`signoff run signoff/usmac.toml -D layout=base -j 8
+--record` on commit 7563a75, recorded in `runs/signoff.csv`, SIGNOFF OPEN with 27 checks
+passed). Eco-4 has not had the full run.
+
+This round started `make signoff` from an empty build folder at commit 1bef7ba (eco-3,
+`runs/eco_3.rst`): every stage up to the routed layout gave route-7's figures again, so the
+flow rebuilds that layout exactly at 8 threads. Its ECO, which also split and buffered
+clock nets, came out worse once routed and was stopped in its sign-off run. The ECO was
+then run again without the clock edits (eco-4): it routed clean, and setup is met at
+sign-off (+0.029 ns in func, the same as the flow's extraction), while hold misses on 19
+input port paths at fast (-0.117 ns) where the flow's extraction reads +0.054 ns.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -37,35 +46,44 @@ The ECO round of route-7 did not finish its detailed route in this round
 | Logic cells | 32,000 planned (corrected to 49,500) | 52,839 (112,904 synthesised standard cells less 60,065 synthesis buffers; 14 macros besides) | signoff-5, synthesis of route-7 |
 | Outline | 1.6:1 at 50% starting utilisation, frozen | 3026.66 x 1891.66 um (5.725 mm2), 1.6:1 | signoff-5 |
 | Global-route overflow | 0 | 0, after 15 extra rounds | route-7 |
-| Setup at slow, both modes | 0 ns | -0.298 ns in func on bank 1's read data (22 endpoints, TNS -1.18 ns); the flow's extraction reads the same | signoff-5 |
-| Hold at slow, typical and fast, both modes | 0 ns | -0.120 ns at fast (84 endpoints), -0.044 ns at slow and typical | signoff-5 |
-| Slew, capacitance, fanout | Liberty and SDC limits | 13 pins over slew and 8 over capacitance at slow; 75 clock buffers drive 16 against 8 | signoff-5 |
+| Setup at slow, both modes | 0 ns | eco-4: met, +0.029 ns in func, the same as the flow's extraction. Route-7 before the ECO: -0.298 ns (signoff-5) | eco-4 (`--only slack,electrical,clocks`) |
+| Hold at slow, typical and fast, both modes | 0 ns | eco-4: -0.117 ns at fast (19 endpoints), -0.039 ns at typical (5), -0.010 ns at slow (3), all from input ports (`scan_in[12]`, `grant_data[17]` to `[20]`); the flow's extraction reads +0.054 ns | eco-4 (`--only`) |
+| Slew, capacitance, fanout | Liberty and SDC limits | eco-4: no pin over slew, one over capacitance (`place40662/X`, 333 fF against 300); 75 clock buffers drive 16 against 8 | eco-4 (`--only`) |
 | Static IR drop at the virus power | 1.6% (19.2 mV) | 0.59% (7.06 mV) VDD, 1.25% (15.0 mV) VSS at 131.5 mW | signoff-5 |
-| Clock skew, insertion | 0.6 ns, 3.0 ns | 1.078 ns, 3.205 ns on the routed layout | `make clock-check` on route-7 base |
-| Early macro clock | 0.6 to 1.0 ns ahead of the register mean | banks and link RAM 0.688 to 0.925 ns; flow table 0.592 ns | `make clock-check` on route-7 base |
-| `cfg_clk` balanced to `clk` at the crossing registers | within 0.1 ns | -0.226 ns | `make clock-check` on route-7 base |
+| Clock skew, insertion | 0.6 ns, 3.0 ns | 1.078 ns, 3.204 ns on the routed layout | `scripts/check_clocks.tcl` on eco-4 |
+| Early macro clock | 0.6 to 1.0 ns ahead of the register mean | banks and link RAM 0.696 to 0.922 ns; flow table 0.589 ns | `scripts/check_clocks.tcl` on eco-4 |
+| `cfg_clk` balanced to `clk` at the crossing registers | within 0.1 ns | -0.227 ns | `scripts/check_clocks.tcl` on eco-4 |
 | Register clock slew | 150 ps at typical | 158 pins over, worst 565 ps (`u_builder2.free_queue[7][2]`) | signoff-5 |
 | Fill loop in one cycle | a word in every cycle that one is due | no bench run failed, so the assertion fired in none of the twelve runs | signoff-5 |
-| Scan shift through every chain | 16 chains shift | SCAN PASS | `make scan-check-final` on route-7 base |
+| Scan shift through every chain | 16 chains shift | SCAN PASS | `make scan-check-final` on eco-4 |
 | No unknown control output after reset | none | XCHECK PASS | `make xcheck` on 2f8dc3b |
 | DRC, LVS, antennas, equivalence, rtl check | clean | all pass (DRC on the kit's main rules) | signoff-5 |
 
 ## Release 1.0
 
 Release 1.0 has not been made. It needs a routed layout that signs off, or that misses
-only on targets that three different attempts have missed, and route-7 misses setup and
-hold before its ECO, the electrical limits and the clock targets. What stands in the way,
-in order:
+only on targets that three different attempts have missed. Eco-4 meets setup but misses
+hold on input port paths, one capacitance limit, the fanout limit on the tree's roots and
+the clock targets. What stands in the way, in order:
 
-- the ECO of route-7. It read +0.088 ns of setup and +0.100 ns of hold before routing
-  (sizing only, hold buffers, electrical sizing), but its detailed route had not converged
-  (114 violations in its 34th round, mostly Metal4 shorts), so it has no extraction yet;
-- four electrical misses that sizing cannot reach, whose loads must be split;
-- the clock tree: tree 5 reads 1.078 ns of skew and 3.205 ns of insertion once routed,
-  against 0.493 and 2.379 ns at the tree stage, and `cfg_clk` lands 0.226 ns early at the
-  crossing registers. The cause of the routed spread has not been analysed. Three tree
-  structures have now been routed or judged (`runs/cts_4.rst`, `runs/cts_5.rst`,
-  `runs/route_7.rst`).
+- hold on eco-4's input port paths: -0.117 ns at fast from `scan_in[12]` and
+  `grant_data[17]` to `[20]` at sign-off, where the flow's extraction reads +0.054 ns, so the
+  ECO saw nothing to repair. The gap is not yet explained (`runs/eco_4.rst`). Eco-3, which
+  also split and buffered clock nets and removed rebuffer chains, came out at -0.804 ns of
+  setup and -0.679 ns of hold, because the ECO times every net that it edits or routes
+  again on its old wires or on none, and the incremental route gave some of them much
+  longer wires (`runs/eco_3.rst`);
+- one capacitance miss (`place40662/X`, 333 fF) and the 75 root buffers at a fanout of 16;
+- the clock tree: tree 5 reads 1.078 ns of skew and 3.204 ns of insertion once routed,
+  against 0.493 and 2.379 ns at the tree stage, and `cfg_clk` lands 0.227 ns early at the
+  crossing registers. Route-7's analysis: the 158 register clock pins over 150 ps of slew
+  hang on about 25 leaf buffers with registers 350 to 820 um away and on trunk buffers
+  with clock gates up to 1,550 um away, which is the likely source of the spread. Mending
+  that by ECO (eco-3) made it worse (2.033 ns) for the reason above, so it belongs in the
+  tree stage. Three tree structures have been routed or judged (`runs/cts_4.rst`,
+  `runs/cts_5.rst`, `runs/route_7.rst`);
+- `make signoff` in one piece: eco-3 ran it from an empty folder through the ECO, so the
+  rebuild is shown, but no full sign-off run has yet read an ECO layout.
 
 The hand-off views are built by `make handoff` from the final layout. The LEF and the
 three models in `handoff/` were rebuilt from route-7's base layout (`make handoff-copy
@@ -74,44 +92,44 @@ describe a layout that is not signed off. No `--release` run was made.
 
 ## What is closed and what is open
 
-Closed in this round:
-- the release gap case (design review G1): the two-entry grant slot is on the main line
-  (a5fd003). The bench passes all twelve sign-off runs, coverage is 99.856% of lines and
-  99.323% of branches, and 27 of 30 mutants and every control mutant are caught;
-- a design review of that change, with two document faults found and fixed (G4, G5 in
-  `doc/design_review.rst`), four new bench cases and two every-cycle checks, and two bench
-  faults found by the new stress case and fixed;
-- the ingress to crossbar write paths that led route-6's misses: the pair write strobe is
-  now a register (2f8dc3b);
-- correlation of global route with the extraction: the signal layers' capacitance is
-  fitted to route-6's extraction (`runs/rc_1.rst`), and route-7's gap from the route gate
-  to the extraction is 0.004 ns (-0.294 against -0.298 ns), against 1.7 ns on route-6;
-- the third clock tree structure (tree 5, register bisection), routed; the escape fault of
-  `flow/gate_balance.tcl` and the macro gates' two-pass placement are fixed, and macro
-  gates no longer take a clock net with 8 loads;
-- the ECO recipe: one round that repairs by sizing only, sizes electrical misses within
-  their family, buffers SRAM outputs over their limit and removes rebuffer chains, since
-  route-6's buffering rounds were timed without wire.
+Closed in this round (commits 1bef7ba to e841d91 and the records after it):
+- the rebuild from committed files: `make signoff` from an empty build folder at 1bef7ba
+  gave route-7's figures at every stage up to the routed layout's extraction (eco-3,
+  `runs/eco_3.rst`), about 3 hours at 8 threads;
+- the ECO's detailed route: without the chain removal that merged a net over banks 4 to 7,
+  the ECO's 4,063 nets route clean with its antenna round (eco-4);
+- the loads of the four drivers that have no stronger cell (two `sg13g2_a21oi_2`,
+  `sg13g2_sdfrbpq_2`, `sg13g2_buf_16`) are split in the ECO, each half behind an
+  `sg13g2_buf_8` at its centre (`flow/eco_electrical.tcl`).
+
+Closed in the rounds before (`runs/`): the release gap case and its design review
+(`doc/design_review.rst`), the pair write strobe register, the correlation of global route
+with the extraction (`runs/rc_1.rst`), the third clock tree structure, and the one-round
+ECO recipe.
 
 Open, each with its figure and cause in `signoff/pending` and `runs/`:
-- setup (-0.298 ns) and hold (-0.120 ns at fast) on route-7 before its ECO, which did not
-  finish its detailed route (`runs/route_7.rst`);
-- 13 slew and 8 capacitance misses, and 75 clock buffers at a fanout of 16 below tree 5's
-  taps;
-- the clock targets on the routed tree: skew 1.078 ns, insertion 3.205 ns, the `cfg_clk`
-  balance (-0.226 ns), the flow table's early branch (0.592 ns) and 158 register clock
-  pins over 150 ps of slew at typical;
-- `make signoff` has not been run in one piece from a clean checkout. Route-7 was built in
-  one build folder from an empty start, while the flow changed at the global route (three
-  tries, `runs/route_7.rst`), and its sign-off run read the layout before the ECO;
+- hold on eco-4: -0.117 ns at fast on 19 input port paths at sign-off, against +0.054 ns
+  on the flow's extraction, a correlation gap whose cause is not found; setup is met
+  (+0.029 ns, the flow's figure to the picosecond);
+- capacitance and fanout on eco-4: `place40662/X` at 333 fF against 300, and 75 clock
+  buffers at a fanout of 16 below tree 5's taps;
+- the clock targets on the routed tree (eco-4): skew 1.078 ns, insertion 3.204 ns, the
+  `cfg_clk` balance (-0.227 ns), the flow table's early branch (0.589 ns), and 158
+  register clock pins over 150 ps of slew at typical (signoff-5, before the ECO);
+- `make signoff` in one piece through sign-off: eco-3 went from an empty folder to its
+  sign-off run and was stopped there once its extraction was read; eco-4 ran as `make eco`
+  in the same folder;
+- the ECO's timing of edited nets: it times a new or rerouted net on its old wires or on
+  none, so edits that add long nets (eco-3's clock edits) or cells that detailed placement
+  moves (eco-3's `place42271`, 0.140 to 0.500 pF once rerouted) can miss its estimate by
+  far more than 50 ps;
 - three surviving mutants, with their reasons in `runs/bench_mutants.rst`.
 
 Noticed and not yet taken up: the capture registers of the bank read data sit far from
-their macros, so an `sg13g2_buf_2` drives 0.355 pF on route-7's worst path; the routed
-tree's spread; grant table 3's write data lost 0.27 ns of hold on route-6 after the
-global-route stage's repair, for a reason not found; the Liberty models leave out the
-block's 5% derates, since `write_timing_model` does not apply them
-(`doc/integration.rst`).
+their macros, so an `sg13g2_buf_2` drives 0.355 pF on route-7's worst path; grant table
+3's write data lost 0.27 ns of hold on route-6 after the global-route stage's repair, for
+a reason not found; the Liberty models leave out the block's 5% derates, since
+`write_timing_model` does not apply them (`doc/integration.rst`).
 
 The locked cell count (64,000) is twice the planned 32,000 of the requirements. We keep
 the bar at 1.5 times the corrected planned size in `signoff/usmac.toml` instead.
