@@ -13,10 +13,10 @@ reset behaviour are specified in the Dervio-USMAC Interface document.
 
 Figures marked (route-7) come from the current layout, route-7 before its ECO
 (layout base, flow of commit 7563a75, RTL of 2f8dc3b), which is not signed off.
-Route-7's ECO layout (eco-4, flow of commit e841d91) meets setup and hold on the
-flow's own extraction (+0.020 ns of setup at slow, +0.054 ns of hold at fast), but
-the views below were not rebuilt from it, and it has not been through the full
-sign-off run (``runs/eco_4.rst``).
+Route-7's ECO layout (eco-4, flow of commit e841d91) meets setup at sign-off
+(+0.029 ns) and misses hold on 19 input port paths at fast (-0.117 ns), from
+``signoff run --only slack,electrical,clocks``. The views below were not rebuilt
+from it, and it has not been through the full sign-off run (``runs/eco_4.rst``).
 Figures marked (route-6) come from the layout of the previous RTL (route-6
 after its third ECO round, commit eb1180c) and figures marked (eco-1) from the
 one before it (commit 0b09717). Neither has been measured again on route-7: the
@@ -503,8 +503,9 @@ and each is also listed with its cause in ``signoff/pending``.
    * - setup and hold
      - setup -0.298 ns at slow on bank 1's read data (22 endpoints); hold
        -0.120 ns at fast (84 endpoints) and -0.044 ns at slow, before the ECO;
-       eco-4: +0.020 ns and +0.054 ns on the flow's extraction, not yet
-       through the full sign-off run
+       eco-4 at sign-off (timing checks only): setup met (+0.029 ns), hold
+       -0.117 ns at fast on 19 input port paths (``scan_in[12]``,
+       ``grant_data[17]`` to ``[20]``)
    * - slew, capacitance and fanout
      - 13 pins over slew and 8 over capacitance at slow; 75 clock buffers
        drive 16 loads against 8

@@ -74,7 +74,10 @@ on eco-4 (layout eco, the configuration's default)::
    OPEN  electrical   9 of 19 items passed
    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst place40662/X 333.1 fF (at most 300)
    fail fanout/func/slow_1p08V_125C: 75 pins over; worst clkbuf_0_cfg_clk_split_0_net/X 16 (at most 8)
-   @CLOCKS@
+   OPEN  clocks       14 of 16 items passed
+   fail slew/func/typ_1p20V_25C: 564.35 ps (at most 150), u_builder3.cell_queue[3][14]$_DFFE_PP_/CLK;
+        158 of 11756 pins over (the shift mode gives the same)
+   SIGNOFF PARTIAL usmac (not signed off): 0 passed; open: slack, clocks, electrical
 
 Setup passes at every corner and mode; the worst, +0.029 ns at slow in func
 (``setup.rpt``), is the flow's own functional figure to the picosecond. Hold does not

@@ -20,7 +20,7 @@ The picture shows the cell area filled, since fill cells cover every free site.
 The block is **not signed off**. The current layout is eco-4, route-7 after its ECO (flow of
 commit e841d91, RTL of 2f8dc3b, `runs/eco_4.rst`). Its timing and electrical figures come
 from `signoff run signoff/usmac.toml --only slack,electrical,clocks -j 8 --out
-build/signoff/eco4` (SIGNOFF PARTIAL, with slack and electrical open), its clock figures
+build/signoff/eco4` (SIGNOFF PARTIAL, with slack, electrical and clocks open), its clock figures
 from `scripts/check_clocks.tcl`, and its scan figure from `make scan-check-final`.
 Everything else (function, layout, DRC, LVS, IR, the outline) comes from signoff-5, the
 full run on route-7 before its ECO (`signoff run signoff/usmac.toml -D layout=base -j 8
@@ -53,7 +53,7 @@ input port paths at fast (-0.117 ns) where the flow's extraction reads +0.054 ns
 | Clock skew, insertion | 0.6 ns, 3.0 ns | 1.078 ns, 3.204 ns on the routed layout | `scripts/check_clocks.tcl` on eco-4 |
 | Early macro clock | 0.6 to 1.0 ns ahead of the register mean | banks and link RAM 0.696 to 0.922 ns; flow table 0.589 ns | `scripts/check_clocks.tcl` on eco-4 |
 | `cfg_clk` balanced to `clk` at the crossing registers | within 0.1 ns | -0.227 ns | `scripts/check_clocks.tcl` on eco-4 |
-| Register clock slew | 150 ps at typical | 158 pins over, worst 565 ps (`u_builder2.free_queue[7][2]`) | signoff-5 |
+| Register clock slew | 150 ps at typical | 158 pins over, worst 564 ps (`u_builder3.cell_queue[3][14]`) | eco-4 (`--only`) |
 | Fill loop in one cycle | a word in every cycle that one is due | no bench run failed, so the assertion fired in none of the twelve runs | signoff-5 |
 | Scan shift through every chain | 16 chains shift | SCAN PASS | `make scan-check-final` on eco-4 |
 | No unknown control output after reset | none | XCHECK PASS | `make xcheck` on 2f8dc3b |
@@ -115,7 +115,7 @@ Open, each with its figure and cause in `signoff/pending` and `runs/`:
   buffers at a fanout of 16 below tree 5's taps;
 - the clock targets on the routed tree (eco-4): skew 1.078 ns, insertion 3.204 ns, the
   `cfg_clk` balance (-0.227 ns), the flow table's early branch (0.589 ns), and 158
-  register clock pins over 150 ps of slew at typical (signoff-5, before the ECO);
+  register clock pins over 150 ps of slew at typical (worst 564 ps);
 - `make signoff` in one piece through sign-off: eco-3 went from an empty folder to its
   sign-off run and was stopped there once its extraction was read; eco-4 ran as `make eco`
   in the same folder;
