@@ -18,6 +18,11 @@ set block [ord::get_db_block]
 # leaves off-grid wire pieces that the router then refuses (DRT-1010).
 read_spef -corner slow $::env(ECO_SPEF_STEM)_slow.spef
 read_spef -corner fast $::env(ECO_SPEF_STEM)_fast.spef
+# The port budgets count from the mean register arrival, which the SDC's at_mean_arrival fixes when the SDC is read,
+# so the SDC is read again once the parasitics are in. On eco-4 the flow read +0.054 ns of hold at fast with the SDC
+# read only before them, and -0.120 ns after reading it again, against sign-off's -0.117 ns (runs/eco_4.rst).
+read_sdc $::env(USMAC_FLOW_SDC)
+set_propagated_clock [all_clocks]
 puts [format "before the ECO: setup %.3f ns, TNS %.2f ns at slow; hold %.3f ns" [sta::worst_slack -max -corner slow] \
         [sta::total_negative_slack -max -corner slow] [sta::worst_slack -min]]
 

@@ -85,9 +85,20 @@ correlate: the flow reads +0.054 ns at fast, and it read the same in a session w
 corner alone (the flow's SDC and the fast extraction on eco-4's database), so loading two
 corners in one session is not the cause. Every failing path at fast that the report shows
 starts at an input port (``scan_in[12]``, ``grant_data[17]`` to ``[20]``), and in sign-off's
-path the port's input delay counts from the clock's mean register arrival, 1.118 ns at fast.
-Where the flow's timing places that reference was not looked at in this round; it is the
-first thing to compare, since the ports' budgets come from the SDC that both read.
+path the port's input delay counts from the clock's arrival at a register picked at the mean
+arrival (``u_ingress.skid[1][62]``, 1.118 ns at fast). The SDC's ``at_mean_arrival`` picks
+that register when the SDC is read, and the flow's timing sessions read the SDC before the
+parasitics. Reading it again after them, on eco-4's database and extraction::
+
+   fast alone, SDC read before the parasitics: hold WNS 0.054 ns
+   fast alone, SDC read again after the parasitics: hold WNS -0.117 ns, hold endpoints failing 19
+   two corners, SDC read again: slow setup WNS 0.029 ns, hold WNS -0.011 ns
+   two corners, SDC read again: fast setup WNS 2.527 ns, hold WNS -0.120 ns
+
+which is sign-off's figure to within 3 ps. ``flow/extract.tcl`` and ``flow/eco.tcl`` now read
+the SDC again after the parasitics (the commit after this record's first version); that
+flow has not been run through an ECO yet. These four lines come from query scripts run
+outside the flow on eco-4's database, which are not committed.
 
 What was not run
 ----------------

@@ -68,7 +68,10 @@ the clock targets. What stands in the way, in order:
 
 - hold on eco-4's input port paths: -0.117 ns at fast from `scan_in[12]` and
   `grant_data[17]` to `[20]` at sign-off, where the flow's extraction reads +0.054 ns, so the
-  ECO saw nothing to repair. The gap is not yet explained (`runs/eco_4.rst`). Eco-3, which
+  ECO saw nothing to repair. The cause is found: the port budgets count from a register
+  that the SDC picks at the mean clock arrival when it is read, and the flow read the SDC
+  before its parasitics; read again after them, the flow gives -0.120 ns. The ECO and the
+  extraction now read it again (`runs/eco_4.rst`), and that flow has not been run yet. Eco-3, which
   also split and buffered clock nets and removed rebuffer chains, came out at -0.804 ns of
   setup and -0.679 ns of hold, because the ECO times every net that it edits or routes
   again on its old wires or on none, and the incremental route gave some of them much
@@ -109,8 +112,9 @@ ECO recipe.
 
 Open, each with its figure and cause in `signoff/pending` and `runs/`:
 - hold on eco-4: -0.117 ns at fast on 19 input port paths at sign-off, against +0.054 ns
-  on the flow's extraction, a correlation gap whose cause is not found; setup is met
-  (+0.029 ns, the flow's figure to the picosecond);
+  on the flow's extraction; the cause (the SDC read before the parasitics) is found and
+  mended in the flow, which has not been run since; setup is met (+0.029 ns, the flow's
+  functional figure to the picosecond);
 - capacitance and fanout on eco-4: `place40662/X` at 333 fF against 300, and 75 clock
   buffers at a fanout of 16 below tree 5's taps;
 - the clock targets on the routed tree (eco-4): skew 1.078 ns, insertion 3.204 ns, the
