@@ -25,7 +25,9 @@ from `scripts/check_clocks.tcl`, and its scan figure from `make scan-check-final
 Everything else (function, layout, DRC, LVS, IR, the outline) comes from signoff-5, the
 full run on route-7 before its ECO (`signoff run signoff/usmac.toml -D layout=base -j 8
 --record` on commit 7563a75, recorded in `runs/signoff.csv`, SIGNOFF OPEN with 27 checks
-passed). Eco-4 has not had the full run.
+passed). Eco-4 has not had the full run. The flow at the head commit differs from eco-4's
+in one change, not yet run: the ECO and the extraction read the SDC again after the
+parasitics (7f0bbe4), which mends the hold gap below.
 
 This round started `make signoff` from an empty build folder at commit 1bef7ba (eco-3,
 `runs/eco_3.rst`): every stage up to the routed layout gave route-7's figures again, so the
@@ -95,7 +97,7 @@ describe a layout that is not signed off. No `--release` run was made.
 
 ## What is closed and what is open
 
-Closed in this round (commits 1bef7ba to e841d91 and the records after it):
+Closed in this round (commits 1bef7ba to 7f0bbe4 and the records after it):
 - the rebuild from committed files: `make signoff` from an empty build folder at 1bef7ba
   gave route-7's figures at every stage up to the routed layout's extraction (eco-3,
   `runs/eco_3.rst`), about 3 hours at 8 threads;
