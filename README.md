@@ -169,7 +169,7 @@ Changes after the freeze, each for a report (`runs/rtl_2.rst`):
 | `make model` | the Murphi models (needs the `rumur` package; outside CI) |
 | `make place`, `make flow-check` | the flow through placement, and the floorplan and scan check |
 | `make grt`, `make route`, `make final` | global route (stops on overflow or timing far from closure), detailed route, GDS |
-| `make eco` | extraction at sign-off's corners, the timing ECO on the routed database (sizing only, hold buffers, electrical sizing, rebuffer chains removed) and its extraction |
+| `make eco` | extraction at sign-off's corners, the timing ECO on the routed database (sizing, hold buffers, electrical sizing with SRAM output buffers and load splits; the clock tree and the rebuffer chains are left as routed) and its extraction |
 | `make clock-check`, `make scan-check-final` | clock skew, insertion, macro arrivals and `cfg_clk` balance; scan shift through every chain of the final netlist |
 | `make signoff` | every stage from a clean checkout to the ECO's GDS, the hand-off abstract and models, `signoff run --record`, the own checks and the IR report (outside CI; about five hours at 8 threads) |
 | `make handoff` | GDS, database, LEF, netlist, SPEF, Liberty, SDC, pin order and the IR report with its activity source, into `build/handoff/`, with the LEF and model checks |
