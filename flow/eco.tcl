@@ -18,11 +18,7 @@ set block [ord::get_db_block]
 # leaves off-grid wire pieces that the router then refuses (DRT-1010).
 read_spef -corner slow $::env(ECO_SPEF_STEM)_slow.spef
 read_spef -corner fast $::env(ECO_SPEF_STEM)_fast.spef
-# The port budgets count from the mean register arrival, which the SDC's at_mean_arrival fixes when the SDC is read,
-# so the SDC is read again once the parasitics are in. On eco-4 the flow read +0.054 ns of hold at fast with the SDC
-# read only before them, and -0.120 ns after reading it again, against sign-off's -0.117 ns (runs/eco_4.rst).
-read_sdc $::env(USMAC_FLOW_SDC)
-set_propagated_clock [all_clocks]
+usmac_read_sdc_after_parasitics
 puts [format "before the ECO: setup %.3f ns, TNS %.2f ns at slow; hold %.3f ns" [sta::worst_slack -max -corner slow] \
         [sta::total_negative_slack -max -corner slow] [sta::worst_slack -min]]
 
@@ -55,7 +51,8 @@ global_route -start_incremental
 # repair_design and the buffering moves of repair_timing time their new nets without wire (EST-0027). On route-6
 # such buffers then drove long routed nets (fanout42665, an sg13g2_buf_1, at 0.44 pF), and the round came out 1.4 ns
 # short of its own estimate. A resized cell keeps its net's extracted wire, so setup, capacitance and slew are
-# repaired by sizing and pin swaps alone, which route-6's third round timed to 10 ps. Only hold buffers are new.
+# repaired by sizing and pin swaps alone, which route-6's third round timed to 10 ps. Only the hold buffers and the
+# electrical repair's few buffers are new.
 # The clock tree is left as routed: eco-3 split and buffered clock nets here, and its new clock wires, timed without
 # wire, moved clock arrivals by up to 0.8 ns once routed (runs/eco_3.rst).
 source flow/eco_electrical.tcl

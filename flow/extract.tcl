@@ -43,11 +43,7 @@ set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(EXTRACT_SPEF_STEM)_$corner.spef
 }
-# The port budgets count from the mean register arrival, which the SDC's at_mean_arrival fixes when the SDC is read,
-# so the SDC is read again once the parasitics are in. On eco-4 the flow read +0.054 ns of hold at fast with the SDC
-# read only before them, and -0.120 ns after reading it again, against sign-off's -0.117 ns (runs/eco_4.rst).
-read_sdc $::env(USMAC_FLOW_SDC)
-set_propagated_clock [all_clocks]
+usmac_read_sdc_after_parasitics
 foreach corner {slow fast} {
   puts [format "%s: setup WNS %.3f ns, TNS %.2f ns; hold WNS %.3f ns" $corner [sta::worst_slack -max -corner $corner] \
           [sta::total_negative_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
