@@ -406,3 +406,25 @@ fast_1p32V_m40C. A dash means the stage did not produce the figure.
      - \-
      - no pin over slew, 1 over capacitance (flow); clk skew 1.078 ns, insertion 3.204 ns
      - eco_4.rst
+   * - eco-5 (signoff-6)
+     - e27a066, ``make signoff`` on route-7 (eco-4's build folder)
+     - ECO with the SDC read after the parasitics, extraction, full sign-off run, own checks and hand-off
+     - +0.029 (ECO's own estimate +0.088)
+     - +0.029 (signoff-6, SIGNOFF FAIL: 26 passed)
+     - 0.00
+     - +0.054 at fast (sign-off +0.054)
+     - \-
+     - no marker (main rules)
+     - no pin over slew or capacitance; 75 clock buffers at fanout 16; 164 register clock pins over 150 ps at typical; clk skew 1.074 ns, insertion 3.201 ns; IR 1.25% VSS at 131.7 mW
+     - eco_5.rst
+   * - cts-6
+     - e27a066 with runs/cts_6_flow.patch, route-7's placement
+     - tree stage and global route; stopped at the route gate
+     - -0.569 at the route gate
+     - \-
+     - \-
+     - +0.030 at the route gate
+     - 0
+     - \-
+     - 171 local clock buffers, 8 fanout copies, 173 tap balance cells; skew 1.116 ns, insertion 3.712 ns (flow estimate, Metal2 and Metal3 clock wires)
+     - cts_6.rst
