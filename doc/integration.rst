@@ -11,12 +11,11 @@ Metal5 and TopMetal1. TopMetal2 belongs to the chip, which feeds the block
 through five taps per rail. The port protocols, the register map and the
 reset behaviour are specified in the Dervio-USMAC Interface document.
 
-Figures marked (route-7) come from the current layout, route-7 before its ECO
-(layout base, flow of commit 7563a75, RTL of 2f8dc3b), which is not signed off.
-Route-7's ECO layout (eco-4, flow of commit e841d91) meets setup at sign-off
-(+0.029 ns) and misses hold on 19 input port paths at fast (-0.117 ns), from
-``signoff run --only slack,electrical,clocks``. The views below were not rebuilt
-from it, and it has not been through the full sign-off run (``runs/eco_4.rst``).
+Figures marked (eco-5) come from the current layout, route-7 after its ECO
+(layout eco, flow of commit e27a066, RTL of 2f8dc3b), and from its full sign-off
+run signoff-6 (``runs/eco_5.rst``). It is not signed off: setup and hold are met
+at every corner, and the tree builder's root buffers (fanout), the register
+clock slew and the project's clock targets stay open (see Open items).
 Figures marked (route-6) come from the layout of the previous RTL (route-6
 after its third ECO round, commit eb1180c) and figures marked (eco-1) from the
 one before it (commit 0b09717). Neither has been measured again on route-7: the
@@ -141,15 +140,15 @@ the taps.
      - Block drop at 1.25 times
      - Left for the chip
    * - VDD
-     - 7.06 mV (0.59%) (route-7)
-     - 8.83 mV
-     - 15.17 mV
+     - 7.07 mV (0.59%) (eco-5)
+     - 8.84 mV
+     - 15.16 mV
    * - VSS
-     - 15.02 mV (1.25%) (route-7)
-     - 18.77 mV
-     - 5.23 mV
+     - 15.04 mV (1.25%) (eco-5)
+     - 18.80 mV
+     - 5.20 mV
 
-The virus power is 131.5 mW at typ_1p20V_25C (route-7), so each rail carries
+The virus power is 131.7 mW at typ_1p20V_25C (eco-5), so each rail carries
 about 110 mA, or 137 mA at 1.25 times. The worst VSS point is a clock buffer
 near the middle of the die (x = 1,581 um, y = 945 um), and the worst VDD point
 lies in builder 0's clock tree in the south (x = 1,734 um, y = 419 um), so the
@@ -470,10 +469,9 @@ compare them with the built ones.
      - the step fails unless sign-off read this database and this commit's
        bench and RTL
 
-The views in the repository today were built from the route-7 base layout
-(``make handoff-copy FINAL_RESULTS=build/flow/results/ihp-sg13g2/usmac/base``,
-flow of commit 7563a75), with its sign-off run signoff-5 as the source of
-``ir/``. The abstract is unchanged from eco-1's, since the outline, pins and
+The views in the repository today were built from the eco-5 layout by
+``make signoff`` on commit e27a066 and copied with ``make handoff-copy``, with
+its sign-off run signoff-6 as the source of ``ir/``. The abstract is unchanged from eco-1's, since the outline, pins and
 taps are. The abstract check passed all ten taps, and the model checks passed
 all 410 budgeted ports at every corner, the worst within 0.0055 ns (slow),
 0.0052 ns (typical) and 0.0052 ns (fast). The SRAM views of the kit have their
@@ -484,9 +482,9 @@ The IR figures come from the bench run ``+test=workload`` (all four channels
 fill maximum grants back to back, the host offers a beat every cycle and the
 payload is random) on the final netlist, with ``+verilator+seed+1``, at
 8.138 ns. Power is taken over the sustained window of the run, 37,707 to
-171,040 ns (30,641 ``clk`` cycles, without the fill and drain), at
+171,040 ns (30,515 ``clk`` cycles, without the fill and drain), at
 typ_1p20V_25C, which is the only corner at which sign-off reports power. The
-bench and RTL are those of commit 7563a75 (RTL of 2f8dc3b).
+bench and RTL are those of commit e27a066 (RTL of 2f8dc3b).
 
 Open items
 ==========
@@ -499,25 +497,22 @@ and each is also listed with its cause in ``signoff/pending``.
    :widths: 30 70
 
    * - Item
-     - Figure (route-7)
+     - Figure (eco-5, signoff-6)
    * - setup and hold
-     - setup -0.298 ns at slow on bank 1's read data (22 endpoints); hold
-       -0.120 ns at fast (84 endpoints) and -0.044 ns at slow, before the ECO;
-       eco-4 at sign-off (timing checks only): setup met (+0.029 ns), hold
-       -0.117 ns at fast on 19 input port paths (``scan_in[12]``,
-       ``grant_data[17]`` to ``[20]``)
+     - met: +0.029 ns of setup at slow and +0.054 ns of hold at fast, in both
+       modes
    * - slew, capacitance and fanout
-     - 13 pins over slew and 8 over capacitance at slow; 75 clock buffers
-       drive 16 loads against 8
+     - no pin over slew or capacitance; 75 clock buffers (the tree builder's
+       root below each tap) drive 16 loads against 8
    * - clock slew
-     - 158 register clock pins over 150 ps at typical, worst 565 ps
+     - 164 register clock pins over 150 ps at typical, worst 560 ps
    * - clock skew and insertion
-     - 1.078 ns skew and 3.205 ns insertion on ``clk`` against 0.6 and
-       3.0 ns; ``cfg_clk`` 0.329 ns and 2.485 ns
+     - 1.074 ns skew and 3.201 ns insertion on ``clk`` against 0.6 and
+       3.0 ns; ``cfg_clk`` 0.329 ns and 2.488 ns
    * - early macro branch and ``cfg_clk`` balance
-     - banks and link RAM 0.688 to 0.925 ns ahead of the register mean and in
-       their window; the flow table 0.592 ns against 0.6 ns; the ``cfg_clk``
-       crossing registers 0.226 ns ahead of the ``clk`` ones against 0.1 ns
+     - banks and link RAM 0.695 to 0.921 ns ahead of the register mean and in
+       their window; the flow table 0.588 ns against 0.6 ns; the ``cfg_clk``
+       crossing registers 0.223 ns ahead of the ``clk`` ones against 0.1 ns
    * - timing models without derates
      - up to 0.575 ns of setup and 0.369 ns of hold optimism at the inputs,
        slow corner (route-6, not measured again)

@@ -9,7 +9,7 @@ burst ports to the upstream PHY. It is one flat block, `usmac`, in IHP SG13G2 at
 
 ![Routed layout](doc/usmac_layout.png)
 
-Routed layout of route-7 after its ECO (eco-4, flow of commit e841d91, RTL of
+Routed layout of route-7 after its ECO (eco-5, flow of commit e27a066, RTL of
 2f8dc3b, `make doc-image`): banks in two mirrored columns facing their pin channels, grant
 tables along the north edge, the flow table above the link RAM in the centre strip, the
 crossbar below them, and the builders with all stream and burst pins along the south edge.
@@ -17,125 +17,109 @@ The picture shows the cell area filled, since fill cells cover every free site.
 
 ## Targets
 
-The block is **not signed off**. The current layout is eco-4, route-7 after its ECO (flow of
-commit e841d91, RTL of 2f8dc3b, `runs/eco_4.rst`). Its timing and electrical figures come
-from `signoff run signoff/usmac.toml --only slack,electrical,clocks -j 8 --out
-build/signoff/eco4` (SIGNOFF PARTIAL, with slack, electrical and clocks open), its clock figures
-from `scripts/check_clocks.tcl`, and its scan figure from `make scan-check-final`.
-Everything else (function, layout, DRC, LVS, IR, the outline) comes from signoff-5, the
-full run on route-7 before its ECO (`signoff run signoff/usmac.toml -D layout=base -j 8
---record` on commit 7563a75, recorded in `runs/signoff.csv`, SIGNOFF OPEN with 27 checks
-passed). Eco-4 has not had the full run. The flow at the head commit differs from eco-4's
-in one change, not yet run: the ECO and the extraction read the SDC again after the
-parasitics (7f0bbe4), which mends the hold gap below.
-
-This round started `make signoff` from an empty build folder at commit 1bef7ba (eco-3,
-`runs/eco_3.rst`): every stage up to the routed layout gave route-7's figures again, so the
-flow rebuilds that layout exactly at 8 threads. Its ECO, which also split and buffered
-clock nets, came out worse once routed and was stopped in its sign-off run. The ECO was
-then run again without the clock edits (eco-4): it routed clean, and setup is met at
-sign-off (+0.029 ns in func, the same as the flow's extraction), while hold misses on 19
-input port paths at fast (-0.117 ns) where the flow's extraction reads +0.054 ns.
+The block is **not signed off**. The current layout is eco-5, route-7 after its ECO, built
+by `make signoff` on commit e27a066 (RTL of 2f8dc3b, `runs/eco_5.rst`). Every figure below
+comes from that one run unless its row says otherwise: sign-off's full run signoff-6
+(`signoff run signoff/usmac.toml -j 8 --record`, recorded in `runs/signoff.csv`, SIGNOFF
+FAIL with 26 checks passed), and the own checks that `make signoff` runs after it
+(`make xcheck`, `make clock-check`, `make scan-check-final`, `make handoff`). Sign-off
+failed on slack only because the pending row for slack excused nothing any more (the row is
+removed since), and on the rebuilt check because the committed models were route-7's; they
+are eco-5's since 29023a7. What stays open is the clock tree: the tree builder's roots over
+the fanout limit, the register clock slew, and the project's clock targets.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, workload run | 8.0 bytes/cycle | 8.000 | signoff-5 |
-| Dispatch to first burst word, without contention | 12 cycles | 10 in the latency run (signoff-5); 11 behind one zero-length grant (`make sim` at b853286) | signoff-5, `make sim` |
-| Bench runs, RTL | all pass | 16 of 16 items (twelve runs) | signoff-5 |
-| Line and branch coverage | 90% | 99.856% and 99.323% | signoff-5 |
-| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, all control mutants | signoff-5 |
-| Bench runs, synthesised and final netlists | all pass | 24 of 24 items | signoff-5 |
-| Logic cells | 32,000 planned (corrected to 49,500) | 52,839 (112,904 synthesised standard cells less 60,065 synthesis buffers; 14 macros besides) | signoff-5, synthesis of route-7 |
-| Outline | 1.6:1 at 50% starting utilisation, frozen | 3026.66 x 1891.66 um (5.725 mm2), 1.6:1 | signoff-5 |
+| Throughput, workload run | 8.0 bytes/cycle | 8.000 | signoff-6 |
+| Dispatch to first burst word, without contention | 12 cycles | 10 in the latency run (signoff-6); 11 behind one zero-length grant (`make sim` at b853286) | signoff-6, `make sim` |
+| Bench runs, RTL | all pass | 16 of 16 items (twelve runs) | signoff-6 |
+| Line and branch coverage | 90% | 99.856% and 99.323% | signoff-6 |
+| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, all 20 control mutants; the three survivors are listed in `runs/bench_mutants.rst` | signoff-6 |
+| Bench runs, synthesised and final netlists | all pass | 24 of 24 items | signoff-6 |
+| Logic cells | 32,000 planned (corrected to 49,500) | 52,839 (112,904 synthesised standard cells less 60,065 synthesis buffers; 14 macros besides) | synthesis of route-7 (signoff-6 reads 112,900 synthesised cells) |
+| Outline | 1.6:1 at 50% starting utilisation, frozen | 3026.66 x 1891.66 um (5.725 mm2), 1.6:1 | signoff-6 |
 | Global-route overflow | 0 | 0, after 15 extra rounds | route-7 |
-| Setup at slow, both modes | 0 ns | eco-4: met, +0.029 ns in func, the same as the flow's extraction. Route-7 before the ECO: -0.298 ns (signoff-5) | eco-4 (`--only slack,electrical,clocks`) |
-| Hold at slow, typical and fast, both modes | 0 ns | eco-4: -0.117 ns at fast (19 endpoints), -0.039 ns at typical (5), -0.010 ns at slow (3), all from input ports (`scan_in[12]`, `grant_data[17]` to `[20]`); the flow's extraction reads +0.054 ns | eco-4 (`--only`) |
-| Slew, capacitance, fanout | Liberty and SDC limits | eco-4: no pin over slew, one over capacitance (`place40662/X`, 333 fF against 300); 75 clock buffers drive 16 against 8 | eco-4 (`--only`) |
-| Static IR drop at the virus power | 1.6% (19.2 mV) | 0.59% (7.06 mV) VDD, 1.25% (15.0 mV) VSS at 131.5 mW | signoff-5 |
-| Clock skew, insertion | 0.6 ns, 3.0 ns | 1.078 ns, 3.204 ns on the routed layout | `scripts/check_clocks.tcl` on eco-4 |
-| Early macro clock | 0.6 to 1.0 ns ahead of the register mean | banks and link RAM 0.696 to 0.922 ns; flow table 0.589 ns | `scripts/check_clocks.tcl` on eco-4 |
-| `cfg_clk` balanced to `clk` at the crossing registers | within 0.1 ns | -0.227 ns | `scripts/check_clocks.tcl` on eco-4 |
-| Register clock slew | 150 ps at typical | 158 pins over, worst 564 ps (`u_builder3.cell_queue[3][14]`) | eco-4 (`--only`) |
-| Fill loop in one cycle | a word in every cycle that one is due | no bench run failed, so the assertion fired in none of the twelve runs | signoff-5 |
-| Scan shift through every chain | 16 chains shift | SCAN PASS | `make scan-check-final` on eco-4 |
-| No unknown control output after reset | none | XCHECK PASS | `make xcheck` on 2f8dc3b |
-| DRC, LVS, antennas, equivalence, rtl check | clean | all pass (DRC on the kit's main rules) | signoff-5 |
+| Setup at slow, both modes | 0 ns | met, +0.029 ns (the flow's extraction +0.029 ns) | signoff-6 |
+| Hold at slow, typical and fast, both modes | 0 ns | met, +0.054 ns at fast (the flow's extraction +0.054 ns) | signoff-6 |
+| Slew, capacitance, fanout | Liberty and SDC limits | no pin over slew or capacitance; 75 clock buffers (the tree builder's roots) drive 16 against 8 | signoff-6 |
+| Static IR drop at the virus power | 1.6% (19.2 mV) | 0.59% (7.07 mV) VDD, 1.25% (15.0 mV) VSS at 131.7 mW | signoff-6 |
+| Clock skew, insertion | 0.6 ns, 3.0 ns | 1.074 ns, 3.201 ns on the routed layout | `make clock-check` in signoff-6's `make signoff` |
+| Early macro clock | 0.6 to 1.0 ns ahead of the register mean | banks and link RAM 0.695 to 0.921 ns; flow table 0.588 ns | the same |
+| `cfg_clk` balanced to `clk` at the crossing registers | within 0.1 ns | -0.223 ns | the same |
+| Register clock slew | 150 ps at typical | 164 pins over, worst 560 ps (`u_builder3.cell_queue[3][14]`) | signoff-6 |
+| Fill loop in one cycle | a word in every cycle that one is due | no bench run failed, so the assertion fired in none of the twelve runs | signoff-6 |
+| Scan shift through every chain | 16 chains shift | SCAN PASS | `make scan-check-final` in the same run |
+| No unknown control output after reset | none | XCHECK PASS | `make xcheck` in the same run |
+| DRC, LVS, antennas, equivalence, rtl check | clean | all pass (DRC on the kit's main rules) | signoff-6 |
 
 ## Release 1.0
 
-Release 1.0 has not been made. It needs a routed layout that signs off, or that misses
-only on targets that three different attempts have missed. Eco-4 meets setup but misses
-hold on input port paths, one capacitance limit, the fanout limit on the tree's roots and
-the clock targets. What stands in the way, in order:
+Release 1.0 has not been made. It needs a routed layout that signs off, or one that misses
+only on targets that three different attempts have missed. Eco-5 meets every timing,
+electrical, layout, IR and function check of sign-off except two, both from the clock
+tree:
 
-- hold on eco-4's input port paths: -0.117 ns at fast from `scan_in[12]` and
-  `grant_data[17]` to `[20]` at sign-off, where the flow's extraction reads +0.054 ns, so the
-  ECO saw nothing to repair. The cause is found: the port budgets count from a register
-  that the SDC picks at the mean clock arrival when it is read, and the flow read the SDC
-  before its parasitics; read again after them, the flow gives -0.120 ns. The ECO and the
-  extraction now read it again (`runs/eco_4.rst`), and that flow has not been run yet. Eco-3, which
-  also split and buffered clock nets and removed rebuffer chains, came out at -0.804 ns of
-  setup and -0.679 ns of hold, because the ECO times every net that it edits or routes
-  again on its old wires or on none, and the incremental route gave some of them much
-  longer wires (`runs/eco_3.rst`);
-- one capacitance miss (`place40662/X`, 333 fF) and the 75 root buffers at a fanout of 16;
-- the clock tree: tree 5 reads 1.078 ns of skew and 3.204 ns of insertion once routed,
-  against 0.493 and 2.379 ns at the tree stage, and `cfg_clk` lands 0.227 ns early at the
-  crossing registers. Route-7's analysis: the 158 register clock pins over 150 ps of slew
-  hang on about 25 leaf buffers with registers 350 to 820 um away and on trunk buffers
-  with clock gates up to 1,550 um away, which is the likely source of the spread. Mending
-  that by ECO (eco-3) made it worse (2.033 ns) for the reason above, so it belongs in the
-  tree stage. Three tree structures have been routed or judged (`runs/cts_4.rst`,
-  `runs/cts_5.rst`, `runs/route_7.rst`);
-- `make signoff` in one piece: eco-3 ran it from an empty folder through the ECO, so the
-  rebuild is shown, but no full sign-off run has yet read an ECO layout.
+- the tree builder's root below each of tree 5's taps drives 16 leaf buffers against the
+  cell library's fanout limit of 8 (75 buffers);
+- 164 register clock pins take over 150 ps of slew at typical (worst 560 ps): they hang on
+  leaf buffers of the builder whose registers lie hundreds of um away, below the builders'
+  clock gates, whose registers are spread over boxes of up to 820 by 681 um.
 
-The hand-off views are built by `make handoff` from the final layout. The LEF and the
-three models in `handoff/` were rebuilt from route-7's base layout (`make handoff-copy
-FINAL_RESULTS=build/flow/results/ihp-sg13g2/usmac/base`) and pass their checks. They
-describe a layout that is not signed off. No `--release` run was made.
+The project's own clock targets are missed on the same tree: 1.074 ns of skew and
+3.201 ns of insertion against 0.6 and 3.0 ns, the flow table's early branch (0.588 ns
+against 0.6 ns) and the `cfg_clk` balance (-0.223 ns against 0.1 ns). Four tree structures
+have been routed or judged: the stock builder (cts-1 to cts-3b), tree 4 (trunk and H-tree,
+route-6), tree 5 (register bisection, route-7 and eco-5) and tree 6 (tree 5 with taps of
+64 registers, local buffers for far register loads, copies of buffers over a fanout of 8
+and a balance of the taps, `runs/cts_6.rst`). Tree 6 mended the fanout and cut the worst
+clock slew on the tree-stage estimate from 0.248 to 0.086 ns, but its register skew grew
+and it stopped at the global-route gate (-0.569 ns of setup against a floor of -0.35 ns).
+Mending the tree by ECO instead (eco-3) moved clock arrivals by up to 0.8 ns once routed.
+
+The hand-off views are built by `make handoff` from the final layout (eco-5). The LEF and
+the three Liberty models in `handoff/` are eco-5's, built and checked by the same `make
+signoff` (ABSTRACT PASS, MODEL PASS at all three corners) and copied with `make
+handoff-copy`. They describe a layout that is not signed off. No `--release` run was made.
 
 ## What is closed and what is open
 
-Closed in this round (commits 1bef7ba to 7f0bbe4 and the records after it):
-- the rebuild from committed files: `make signoff` from an empty build folder at 1bef7ba
-  gave route-7's figures at every stage up to the routed layout's extraction (eco-3,
-  `runs/eco_3.rst`), about 3 hours at 8 threads;
-- the ECO's detailed route: without the chain removal that merged a net over banks 4 to 7,
-  the ECO's 4,063 nets route clean with its antenna round (eco-4);
-- the loads of the four drivers that have no stronger cell (two `sg13g2_a21oi_2`,
-  `sg13g2_sdfrbpq_2`, `sg13g2_buf_16`) are split in the ECO, each half behind an
-  `sg13g2_buf_8` at its centre (`flow/eco_electrical.tcl`).
+Closed in this round (commits 29023a7 and later):
+- hold: the ECO reads the port budgets after the parasitics, saw the input port misses
+  (-0.124 ns) and repaired them; sign-off and the flow now agree on setup and hold to the
+  picosecond (+0.029 ns and +0.054 ns, `runs/eco_5.rst`);
+- capacitance: no pin over the limit on eco-5;
+- `make signoff` in one piece through the ECO, sign-off, the own checks and the hand-off
+  views (signoff-6);
+- the hand-off models rebuilt from the current layout, and the integration notes
+  (`doc/integration.rst`) updated to it.
 
-Closed in the rounds before (`runs/`): the release gap case and its design review
-(`doc/design_review.rst`), the pair write strobe register, the correlation of global route
-with the extraction (`runs/rc_1.rst`), the third clock tree structure, and the one-round
-ECO recipe.
+Closed in the rounds before (`runs/`): the rebuild from committed files at 8 threads
+(eco-3), the ECO's clean detailed route and load splits (eco-4), the release gap case and
+its design review (`doc/design_review.rst`), the pair write strobe register, the
+correlation of global route with the extraction (`runs/rc_1.rst`), and the one-round ECO
+recipe.
 
 Open, each with its figure and cause in `signoff/pending` and `runs/`:
-- hold on eco-4: -0.117 ns at fast on 19 input port paths at sign-off, against +0.054 ns
-  on the flow's extraction; the cause (the SDC read before the parasitics) is found and
-  mended in the flow, which has not been run since; setup is met (+0.029 ns, the flow's
-  functional figure to the picosecond);
-- capacitance and fanout on eco-4: `place40662/X` at 333 fF against 300, and 75 clock
-  buffers at a fanout of 16 below tree 5's taps;
-- the clock targets on the routed tree (eco-4): skew 1.078 ns, insertion 3.204 ns, the
-  `cfg_clk` balance (-0.227 ns), the flow table's early branch (0.589 ns), and 158
-  register clock pins over 150 ps of slew at typical (worst 564 ps);
-- `make signoff` in one piece through sign-off: eco-3 went from an empty folder to its
-  sign-off run and was stopped there once its extraction was read; eco-4 ran as `make eco`
-  in the same folder;
+- fanout of the tree builder's roots (75 at 16 against 8), `usmac:electrical`;
+- register clock slew at typical (164 pins, worst 560 ps), `usmac:clocks`;
+- clock skew and insertion (1.074 and 3.201 ns), `clock_skew`;
+- the flow table's early branch (0.588 ns) and the `cfg_clk` balance (-0.223 ns),
+  `early_macro_clock`;
+- the tree-stage estimate of clock arrivals scatters by 0.15 to 0.19 ns per register from
+  the routed arrivals, whichever clock wire values it reads (`runs/cts_6.rst`), so no balance
+  done in the tree stage lands within the skew target once routed;
 - the ECO's timing of edited nets: it times a new or rerouted net on its old wires or on
-  none, so edits that add long nets (eco-3's clock edits) or cells that detailed placement
-  moves (eco-3's `place42271`, 0.140 to 0.500 pF once rerouted) can miss its estimate by
-  far more than 50 ps;
+  none, so edits that add long nets or cells that detailed placement moves can miss its
+  estimate by far more than 50 ps (`runs/eco_3.rst`);
 - three surviving mutants, with their reasons in `runs/bench_mutants.rst`.
 
 Noticed and not yet taken up: the capture registers of the bank read data sit far from
-their macros, so an `sg13g2_buf_2` drives 0.355 pF on route-7's worst path; grant table
-3's write data lost 0.27 ns of hold on route-6 after the global-route stage's repair, for
-a reason not found; the Liberty models leave out the block's 5% derates, since
-`write_timing_model` does not apply them (`doc/integration.rst`).
+their macros; the global-route repair builds chains of up to 21 `sg13g2_buf_1` on some
+side paths (tree 6's gate path, eco-4's worst setup path); grant table 3's write data lost
+0.27 ns of hold on route-6 after the global-route stage's repair, for a reason not found;
+the Liberty models leave out the block's 5% derates, since `write_timing_model` does not
+apply them (`doc/integration.rst`); the global-route and route-gate sessions may read the
+SDC before their parasitics in the way the ECO did (not checked).
 
 The locked cell count (64,000) is twice the planned 32,000 of the requirements. We keep
 the bar at 1.5 times the corrected planned size in `signoff/usmac.toml` instead.
