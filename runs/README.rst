@@ -428,3 +428,14 @@ fast_1p32V_m40C. A dash means the stage did not produce the figure.
      - \-
      - 171 local clock buffers, 8 fanout copies, 173 tap balance cells; skew 1.116 ns, insertion 3.712 ns (flow estimate, Metal2 and Metal3 clock wires)
      - cts_6.rst
+   * - eco-6
+     - e27a066 with runs/eco_6_flow.patch, on route-7
+     - ECO with copies of the tree builder's roots, to GDS and extraction; stopped before sign-off
+     - -0.033 (11 endpoints; ECO's own estimate +0.052)
+     - \-
+     - -0.18
+     - +0.023 at fast
+     - \-
+     - \-
+     - fanout copies of 75 roots; 1 pin over slew (flow table A_ADDR[2]), 1 over capacitance (place40662)
+     - eco_6.rst

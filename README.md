@@ -74,7 +74,9 @@ route-6), tree 5 (register bisection, route-7 and eco-5) and tree 6 (tree 5 with
 and a balance of the taps, `runs/cts_6.rst`). Tree 6 mended the fanout and cut the worst
 clock slew on the tree-stage estimate from 0.248 to 0.086 ns, but its register skew grew
 and it stopped at the global-route gate (-0.569 ns of setup against a floor of -0.35 ns).
-Mending the tree by ECO instead (eco-3) moved clock arrivals by up to 0.8 ns once routed.
+Mending the tree by ECO instead moved clock arrivals once routed: by up to 0.8 ns with
+far-load buffers and gate moves (eco-3), and enough with copies of the 75 roots alone (eco-6,
+`runs/eco_6.rst`) to miss setup by 0.033 ns on 11 endpoints, so neither is in the flow.
 
 The hand-off views are built by `make handoff` from the final layout (eco-5). The LEF and
 the three Liberty models in `handoff/` are eco-5's, built and checked by the same `make
@@ -100,7 +102,8 @@ correlation of global route with the extraction (`runs/rc_1.rst`), and the one-r
 recipe.
 
 Open, each with its figure and cause in `signoff/pending` and `runs/`:
-- fanout of the tree builder's roots (75 at 16 against 8), `usmac:electrical`;
+- fanout of the tree builder's roots (75 at 16 against 8), `usmac:electrical`; copying them
+  in the ECO (eco-6) cost 0.062 ns of setup once routed;
 - register clock slew at typical (164 pins, worst 560 ps), `usmac:clocks`;
 - clock skew and insertion (1.074 and 3.201 ns), `clock_skew`;
 - the flow table's early branch (0.588 ns) and the `cfg_clk` balance (-0.223 ns),
