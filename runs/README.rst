@@ -439,3 +439,14 @@ fast_1p32V_m40C. A dash means the stage did not produce the figure.
      - \-
      - fanout copies of 75 roots; 1 pin over slew (flow table A_ADDR[2]), 1 over capacitance (place40662)
      - eco_6.rst
+   * - cts-7
+     - bb2c9e9 with runs/cts_7_flow.patch, route-7's placement
+     - tree stage and global route; stopped at the route gate
+     - -0.460 at the route gate
+     - \-
+     - \-
+     - +0.027 at the route gate
+     - 0
+     - \-
+     - tree 5 with 217 local clock buffers and 75 fanout copies; skew 0.678 ns, insertion 2.498 ns (flow estimate)
+     - cts_7.rst

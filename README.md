@@ -74,6 +74,11 @@ route-6), tree 5 (register bisection, route-7 and eco-5) and tree 6 (tree 5 with
 and a balance of the taps, `runs/cts_6.rst`). Tree 6 mended the fanout and cut the worst
 clock slew on the tree-stage estimate from 0.248 to 0.086 ns, but its register skew grew
 and it stopped at the global-route gate (-0.569 ns of setup against a floor of -0.35 ns).
+Tree 7 (`runs/cts_7.rst`) kept tree 5 and added only the local buffers and the copies:
+the worst clock slew on the estimate fell from 0.248 to 0.085 ns, but it stopped at the
+same gate at -0.460 ns. Both trees lose their setup on one side path of builder 1, where the
+global-route repair lays about 3 ns of `sg13g2_buf_1` cells and the new tree puts the
+capture register 0.36 ns ahead of the launch; that chain is the next thing to take apart.
 Mending the tree by ECO instead moved clock arrivals once routed: by up to 0.8 ns with
 far-load buffers and gate moves (eco-3), and enough with copies of the 75 roots alone (eco-6,
 `runs/eco_6.rst`) to miss setup by 0.033 ns on 11 endpoints, so neither is in the flow.
@@ -114,15 +119,17 @@ Open, each with its figure and cause in `signoff/pending` and `runs/`:
 - the ECO's timing of edited nets: it times a new or rerouted net on its old wires or on
   none, so edits that add long nets or cells that detailed placement moves can miss its
   estimate by far more than 50 ps (`runs/eco_3.rst`);
-- three surviving mutants, with their reasons in `runs/bench_mutants.rst`.
+- three surviving mutants, with their reasons in `runs/bench_mutants.rst`;
+- the global-route repair's chains of `sg13g2_buf_1` on builder 1's side paths (about
+  3 ns on one path): eco-4's, eco-6's, tree 6's and tree 7's worst setup paths run through
+  them, and they stopped trees 6 and 7 at the global-route gate (`runs/cts_7.rst`).
 
 Noticed and not yet taken up: the capture registers of the bank read data sit far from
-their macros; the global-route repair builds chains of up to 21 `sg13g2_buf_1` on some
-side paths (tree 6's gate path, eco-4's worst setup path); grant table 3's write data lost
-0.27 ns of hold on route-6 after the global-route stage's repair, for a reason not found;
-the Liberty models leave out the block's 5% derates, since `write_timing_model` does not
-apply them (`doc/integration.rst`); the global-route and route-gate sessions may read the
-SDC before their parasitics in the way the ECO did (not checked).
+their macros; grant table 3's write data lost 0.27 ns of hold on route-6 after the global-
+route stage's repair, for a reason not found; the Liberty models leave out the block's 5%
+derates, since `write_timing_model` does not apply them (`doc/integration.rst`); the
+global-route and route-gate sessions may read the SDC before their parasitics in the way
+the ECO did (not checked).
 
 The locked cell count (64,000) is twice the planned 32,000 of the requirements. We keep
 the bar at 1.5 times the corrected planned size in `signoff/usmac.toml` instead.
