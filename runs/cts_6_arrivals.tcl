@@ -16,12 +16,19 @@ set_propagated_clock [all_clocks]
 if {[info exists ::env(ARR_SPEF)]} {
   read_spef $::env(ARR_SPEF)
 } else {
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  # flow/layer_rc.tcl's values, in a session of one corner
-  foreach {layer ohms farads} {Metal2 2.53519E-03 1.599E-04 Metal3 1.54329E-03 1.909E-04 Metal4 6.31424E-04 1.812E-04
-                               Metal5 6.84051E-04 2.178E-04} {
-    set_layer_rc -layer $layer -resistance $ohms -capacitance $farads
+  # flow/layer_rc.tcl's values in a session of one corner: its slow values stand, its fast ones are left out
+  rename set_layer_rc usmac_set_layer_rc
+  proc set_layer_rc {args} {
+    set at [lsearch -exact $args -corner]
+    if {$at >= 0} {
+      if {[lindex $args $at+1] ne "slow"} return
+      set args [lreplace $args $at $at+1]
+    }
+    usmac_set_layer_rc {*}$args
   }
+  source flow/layer_rc.tcl
+  rename set_layer_rc {}
+  rename usmac_set_layer_rc set_layer_rc
   if {[info exists ::env(ARR_CLOCK_RC)]} {
     lassign $::env(ARR_CLOCK_RC) ohms femtofarads
     set_wire_rc -clock -resistance [expr {$ohms * 1e-3}] -capacitance [expr {$femtofarads * 1e-3}]
