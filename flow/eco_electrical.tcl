@@ -5,46 +5,7 @@
 # over its capacitance or slew limit at slow steps up through the drive strengths of its own family here instead.
 
 source flow/netlist_edit.tcl
-
-# Where a pin lies, from its shapes, or the cell origin where it has none
-proc usmac_eco_point {iterm} {
-  lassign [$iterm getAvgXY] found x y
-  if {!$found} {
-    lassign [[$iterm getInst] getLocation] x y
-  }
-  return [list $x $y]
-}
-
-# Loads cut at the median across the wider side of their box until each group has at most max_count loads and a
-# half perimeter of at most max_extent (database units)
-proc usmac_eco_groups {iterms max_count max_extent} {
-  set points [lmap iterm $iterms {list $iterm {*}[usmac_eco_point $iterm]}]
-  set xs [lmap point $points {lindex $point 1}]
-  set ys [lmap point $points {lindex $point 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $iterms] <= 1 || ([llength $iterms] <= $max_count && $width + $height <= $max_extent)} {
-    return [list $iterms]
-  }
-  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
-  set middle [expr {[llength $sorted] / 2}]
-  set groups {}
-  foreach half [list [lrange $sorted 0 [expr {$middle - 1}]] [lrange $sorted $middle end]] {
-    lappend groups {*}[usmac_eco_groups [lmap point $half {lindex $point 0}] $max_count $max_extent]
-  }
-  return $groups
-}
-
-proc usmac_eco_group_centre {iterms} {
-  set x 0
-  set y 0
-  foreach iterm $iterms {
-    lassign [usmac_eco_point $iterm] px py
-    incr x $px
-    incr y $py
-  }
-  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
-}
+source flow/pin_groups.tcl
 
 proc usmac_electrical_violators {} {
   set pins {}
@@ -138,12 +99,12 @@ dict for {pin_name master} $electrical_stuck {
     set loads [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
     if {[llength $loads] == 1} {
       # one far load: a buffer half way
-      lassign [usmac_eco_point $iterm] x0 y0
-      lassign [usmac_eco_point [lindex $loads 0]] x1 y1
+      lassign [usmac_pin_point $iterm] x0 y0
+      lassign [usmac_pin_point [lindex $loads 0]] x1 y1
       set groups [list [list $loads [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]]
     } else {
-      set groups [lmap group [usmac_eco_groups $loads [expr {([llength $loads] + 1) / 2}] [expr {1 << 40}]] {
-        list $group {*}[usmac_eco_group_centre $group]
+      set groups [lmap group [usmac_pin_groups $loads [expr {([llength $loads] + 1) / 2}] [expr {1 << 40}]] {
+        list $group {*}[usmac_pin_centre $group]
       }]
     }
     foreach group $groups {

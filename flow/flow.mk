@@ -29,13 +29,13 @@ $(FLOW_STAMPS)/place.hash: $(FLOW_STAMPS)/floorplan.hash flow-force
 	$(call stage_hash,Clock tree,flow/builder_bands.tcl flow/builder_bands_release.tcl flow/scan_stitch.tcl flow/tie_place.tcl flow/netlist_edit.tcl flow/ir_estimate.tcl)
 
 $(FLOW_STAMPS)/cts.hash: $(FLOW_STAMPS)/place.hash flow-force
-	$(call stage_hash,Routing,flow/layer_rc.tcl flow/clock_tree.tcl flow/plan.tcl flow/post_cts.tcl flow/gate_balance.tcl flow/netlist_edit.tcl)
+	$(call stage_hash,Routing,flow/layer_rc.tcl flow/clock_tree.tcl flow/plan.tcl flow/post_cts.tcl flow/clock_local.tcl flow/pin_groups.tcl flow/gate_balance.tcl flow/netlist_edit.tcl)
 
 $(FLOW_STAMPS)/route.hash: $(FLOW_STAMPS)/cts.hash flow-force
-	$(call stage_hash,Final,flow/route_prepare.tcl flow/route_gate.tcl)
+	$(call stage_hash,Final,flow/route_prepare.tcl flow/route_repair.tcl flow/route_gate.tcl)
 
 $(FLOW_STAMPS)/eco.hash: $(FLOW_STAMPS)/route.hash flow-force
-	$(call stage_hash,ECO,flow/corners.tcl flow/layer_rc.tcl flow/eco.tcl flow/eco_electrical.tcl flow/netlist_edit.tcl)
+	$(call stage_hash,ECO,flow/corners.tcl flow/layer_rc.tcl flow/eco.tcl flow/eco_electrical.tcl flow/pin_groups.tcl flow/netlist_edit.tcl)
 
 $(FLOW_STAMPS)/extract.hash: flow-force
 	$(call stage_hash,Floorplan,flow/corners.tcl flow/extract.tcl)

@@ -7,6 +7,12 @@ set ::clock_tree_built 1
 read_sdc $::env(USMAC_FLOW_SDC)
 estimate_parasitics -placement
 
+# Far register loads and fanout of the builder's nets
+source flow/clock_local.tcl
+set clock_local [usmac_clock_local_buffers 200 100 sg13g2_buf_8]
+set clock_fanout_copies [usmac_clock_fanout_split]
+estimate_parasitics -placement
+
 # Clock arrival at a pin, midway between early and late, at the slow corner
 proc usmac_arrival {pin_name} {
   sta::worst_slack_cmd max
@@ -248,6 +254,8 @@ foreach inst [$block getInsts] {
 puts $report [format "crossing registers on cfg_clk %d, mean %.3f ns, before the balance cells %.3f ns, %d balance cells" \
   [dict size $crossing] [expr {$crossing_mean * 1e9}] [expr {$cfg_unbalanced * 1e9}] [llength $balance_cells]]
 puts $report [format "clk registers that they meet %d, mean %.3f ns" [dict size $met] [expr {$met_mean * 1e9}]]
+puts $report "far register loads: [lindex $clock_local 1] local buffers on [lindex $clock_local 0] nets"
+puts $report "fanout: $clock_fanout_copies buffer copies"
 puts $report "gated branches: [lindex $gate_balance_cells 0] delay cells, [lindex $gate_balance_cells 1] gate moves"
 foreach move $moves {
   lassign $move gate_name net_name start arrival target

@@ -5,3 +5,5 @@
 # cross from the north. Metal2 and Metal3 give back some of the share reserved for pin access there.
 set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.4
+
+source flow/route_repair.tcl
