@@ -450,3 +450,47 @@ fast_1p32V_m40C. A dash means the stage did not produce the figure.
      - \-
      - tree 5 with 217 local clock buffers and 75 fanout copies; skew 0.678 ns, insertion 2.498 ns (flow estimate)
      - cts_7.rst
+   * - route-8 probe and tries
+     - 1fd6445 flow, tree 7's ``4_cts.odb``, with runs/route_8_probe.tcl or a variant of the stage's repair
+     - global route with reports inside the repair; try A stopped by hand, A on tree 5 crashed, try B reached the gate
+     - tree 7 as it was: -0.012 after the repair, -0.460 at the gate; A: -0.433 after its sizing; B: -0.272 at the gate
+     - \-
+     - \-
+     - B: +0.025 at the route gate
+     - 0
+     - \-
+     - 67 rebuffer cells in seven chains from the repair's buffering moves; B adds none
+     - route_8.rst
+   * - cts-9
+     - a2fa52c with the tree stage's repair given -skip_buffering, tree 7's placement
+     - tree stage and global route, gate floor lowered
+     - -0.316 at the route gate
+     - \-
+     - \-
+     - +0.030 at the route gate
+     - 0
+     - \-
+     - no rebuffer cell after the tree stage; not taken
+     - route_8.rst
+   * - route-8 (tree 8)
+     - a2fa52c, ``make eco`` from try B's stage database (the same netlist, places and guides as a2fa52c's own stage)
+     - detailed route and extraction
+     - -0.298 (17 endpoints; route gate -0.272)
+     - \-
+     - -1.69
+     - -0.108 at fast
+     - 0
+     - \-
+     - 17 pins over slew, 17 over capacitance before the ECO
+     - route_8.rst
+   * - eco-7
+     - a2fa52c, ``make eco`` on route-8
+     - ECO and extraction; own clock and scan checks; sign-off of the electrical and clock groups only
+     - +0.005 (ECO's own estimate +0.102)
+     - \- (SIGNOFF PARTIAL, electrical and clocks open)
+     - 0.00
+     - +0.065 at fast
+     - \-
+     - \-
+     - 1 fanout pin at 10, 1 capacitance pin at 320 fF, 9 register clock pins over 150 ps at typical (worst 164.5 ps), port skew 0.544 ns; clk skew 1.539 ns, insertion 3.511 ns
+     - eco_7.rst
