@@ -11,11 +11,16 @@ Metal5 and TopMetal1. TopMetal2 belongs to the chip, which feeds the block
 through five taps per rail. The port protocols, the register map and the
 reset behaviour are specified in the Dervio-USMAC Interface document.
 
-Figures marked (eco-5) come from the current layout, route-7 after its ECO
-(layout eco, flow of commit e27a066, RTL of 2f8dc3b), and from its full sign-off
-run signoff-6 (``runs/eco_5.rst``). It is not signed off: setup and hold are met
-at every corner, and the tree builder's root buffers (fanout), the register
-clock slew and the project's clock targets stay open (see Open items).
+Figures marked (eco-5) come from route-7 after its ECO (layout eco, flow of
+commit e27a066, RTL of 2f8dc3b), and from its full sign-off run signoff-6
+(``runs/eco_5.rst``). Eco-5 is the layout that the views in ``handoff/``
+describe. It is not signed off: setup and hold are met at every corner, and the
+tree builder's root buffers (fanout), the register clock slew and the project's
+clock targets stay open (see Open items). The flow has since moved to tree 8,
+whose layout eco-7 (commit a2fa52c, ``runs/eco_7.rst``) has had the flow's
+extraction, the own clock and scan checks and a full sign-off run (signoff-7),
+but no hand-off views yet; where this document gives eco-5's figures, eco-7's
+differ.
 Figures marked (route-6) come from the layout of the previous RTL (route-6
 after its third ECO round, commit eb1180c) and figures marked (eco-1) from the
 one before it (commit 0b09717). Neither has been measured again on route-7: the

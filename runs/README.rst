@@ -459,7 +459,7 @@ fast_1p32V_m40C. A dash means the stage did not produce the figure.
      - B: +0.025 at the route gate
      - 0
      - \-
-     - 67 rebuffer cells in seven chains from the repair's buffering moves; B adds none
+     - chains of up to 21 rebuffer cells from the repair's buffering moves (67 chained cells with the tree stage's chain of 23); B adds none
      - route_8.rst
    * - cts-9
      - a2fa52c with the tree stage's repair given -skip_buffering, tree 7's placement
@@ -485,12 +485,12 @@ fast_1p32V_m40C. A dash means the stage did not produce the figure.
      - route_8.rst
    * - eco-7
      - a2fa52c, ``make eco`` on route-8
-     - ECO and extraction; own clock and scan checks; sign-off of the electrical and clock groups only
+     - ECO and extraction; own clock and scan checks; full sign-off run signoff-7 (ee9362c), no hand-off views
      - +0.005 (ECO's own estimate +0.102)
-     - \- (SIGNOFF PARTIAL, electrical and clocks open)
+     - +0.005 (signoff-7, SIGNOFF FAIL: 27 passed; rebuilt failed, electrical and clocks open)
      - 0.00
      - +0.065 at fast
      - \-
      - \-
-     - 1 fanout pin at 10, 1 capacitance pin at 320 fF, 9 register clock pins over 150 ps at typical (worst 164.5 ps), port skew 0.544 ns; clk skew 1.539 ns, insertion 3.511 ns
+     - 1 fanout pin at 10, 1 capacitance pin at 320 fF, 9 register clock pins over 150 ps at typical (worst 164.5 ps), port skew 0.544 ns; clk skew 1.539 ns, insertion 3.511 ns; IR 1.29% VSS at 135.8 mW
      - eco_7.rst

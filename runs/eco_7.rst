@@ -4,9 +4,9 @@ Eco-7: tree 8 routed and repaired
 Eco-7 is the ECO of route-8, tree 8's routed layout (``runs/route_8.rst``): ``make eco`` on
 commit a2fa52c in tree 8's build folder, at 8 threads, with the ECO recipe of eco-5
 (``flow/eco.tcl``; the electrical repair's pin grouping now comes from
-``flow/pin_groups.tcl``, shared with the tree stage). No full sign-off run has been made of
-it yet; the checks below are the flow's extraction, the own clock and scan checks, and a
-sign-off run of the electrical and clock groups only.
+``flow/pin_groups.tcl``, shared with the tree stage). The checks below are the flow's
+extraction, the own clock and scan checks, a sign-off run of the electrical and clock groups,
+and then the full sign-off run signoff-7. The hand-off views of eco-7 were not built.
 
 The ECO
 -------
@@ -94,13 +94,38 @@ Against signoff-6 on eco-5: the fanout misses fall from 75 buffers at 16 to one 
 ``clk`` registers behind the ports, 0.544 ns against 0.5 ns, which signoff-6 passed. The
 other checks were not run on eco-7.
 
+Signoff-7
+---------
+
+``signoff run signoff/usmac.toml -j 6 --record`` on commit ee9362c, on eco-7 (record in
+``runs/signoff.csv``; the electrical and clock misses are those above, word for word)::
+
+   ERROR rebuilt      0 of 1 items passed, 0 s
+        error run: rebuilt.built: there is no file build/handoff/usmac.lef
+   OPEN  electrical   11 of 19 items passed, 2873 s
+   PASS  slack        36 of 36 items passed, 2879 s
+   OPEN  clocks       13 of 16 items passed, 3240 s
+   PASS  ir           2 of 2 items passed, 3730 s
+        drop/VSS 1.2941 % (at most 1.6), 15.5 mV at clkbuf_4_7__f_clk_split_1_1_0_0_0_1_net (1582.8, 944.61)
+        drop/VDD 0.59017 % (at most 1.6), 7.08 mV at place36632 (2072.6, 503.192)
+   figures: ... power_mw=135.75 period_ns=8.138 setup_slack_ns=0.00531 hold_slack_ns=0.064566 ...
+   SIGNOFF FAIL usmac (not signed off): 27 passed; failed: rebuilt; open: clocks, electrical;
+        not applicable: frozen, levels, faults, record
+
+Every other check passed: lock, design, size, structure, equiv, antenna, placement, grid,
+crossings, bench, lvs, coverage, parasitics, corners, drc, exceptions, constrained, sdc, rtl,
+macros, power, routing, gatesim, mutants and goals. Setup (+0.005 ns) and hold (+0.065 ns)
+equal the flow's extraction. The rebuilt check failed because no hand-off views of eco-7
+were built before the run: the run was started by hand after ``make eco``, not by
+``make signoff``, whose ``handoff-check`` builds them first, and the committed views are
+eco-5's.
+
 Outcome
 -------
 
 Tree 8 brings sign-off's fanout and clock slew misses down to a few pins, keeps setup and
 hold met on the flow's extraction, and loses on the project's own skew and insertion
 targets and on the port skew. It is the flow of the main line from this commit on, as the
-base for closing those few pins. Eco-5 stays the last layout with a full sign-off run
-(signoff-6), and the hand-off views in ``handoff/`` stay eco-5's until a full run of eco-7.
-Not done yet, in this order: the full ``make signoff`` of eco-7 with ``--record``, and the
-hand-off views from it.
+base for closing those few pins. Eco-5 stays the last layout whose hand-off views were
+built, and the views in ``handoff/`` stay eco-5's. Not done yet: ``make handoff-check`` and
+``make handoff-copy`` on eco-7, and a sign-off run after them.

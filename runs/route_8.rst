@@ -66,9 +66,11 @@ the antenna repair that follow it.
 The chains
 ----------
 
-Walked from each ``rebuffer`` cell whose driver is not one, the probe's database holds
-seven chains of cells that each drive one pin, 67 cells in all; the longest run 24, 19 and
-14 cells. The 21 cells on ``burst_data[25]``'s path sit between ``_102124_`` (an
+Walked from each ``rebuffer`` cell whose driver is not one, the probe's database after the
+repair holds chains of 23, 21, 14, 5 and 4 cells and several of two, most of whose cells
+drive one pin each; try A's test below (a ``rebuffer`` cell whose input net joins it to a
+``rebuffer`` driver alone) counts 67 cells in them. The 21 cells on
+``burst_data[25]``'s path sit between ``_102124_`` (an
 ``sg13g2_nand2_2`` in builder 1) and ``place36660``, 16 um apart in the tree-stage
 placement, so the chain carries no long wire. ``_102124_`` drives one other pin,
 ``_102129_``. Our reading, not checked in the repair's own trace, is that each cell took a
@@ -92,7 +94,7 @@ Three ways round
      - after the setup repair, remove every chained ``rebuffer`` cell (``remove_buffers``,
        outside an incremental route), route the merged nets again, and repair setup once
        more by sizing
-     - the 67 cells came out and the seven loads went back on their drivers: setup -0.012 to
+     - the 67 cells came out and their seven loads went back on their drivers: setup -0.012 to
        -0.438 ns (TNS -0.02 to -2.08 ns), -0.433 ns after the sizing round; stopped by hand
        before the gate. The chains had been unloading critical drivers.
    * - A on tree 5 (route-7's ``4_cts.odb``)

@@ -9,24 +9,28 @@ burst ports to the upstream PHY. It is one flat block, `usmac`, in IHP SG13G2 at
 
 ![Routed layout](doc/usmac_layout.png)
 
-Routed layout of route-7 after its ECO (eco-5, flow of commit e27a066, RTL of
-2f8dc3b, `make doc-image`): banks in two mirrored columns facing their pin channels, grant
-tables along the north edge, the flow table above the link RAM in the centre strip, the
-crossbar below them, and the builders with all stream and burst pins along the south edge.
-The picture shows the cell area filled, since fill cells cover every free site.
+Routed layout of eco-7, tree 8's route after its ECO (flow of commit a2fa52c, RTL of
+2f8dc3b, `make doc-image` at ee9362c): banks in two mirrored columns facing their pin
+channels, grant tables along the north edge, the flow table above the link RAM in the
+centre strip, the crossbar below them, and the builders with all stream and burst pins
+along the south edge. The picture shows the cell area filled, since fill cells cover every
+free site.
 
 ## Targets
 
-The block is **not signed off**. The current layout is eco-5, route-7 after its ECO, built
-by `make signoff` on commit e27a066 (RTL of 2f8dc3b, `runs/eco_5.rst`). Every figure below
-comes from that one run unless its row says otherwise: sign-off's full run signoff-6
-(`signoff run signoff/usmac.toml -j 8 --record`, recorded in `runs/signoff.csv`, SIGNOFF
-FAIL with 26 checks passed), and the own checks that `make signoff` runs after it
-(`make xcheck`, `make clock-check`, `make scan-check-final`, `make handoff`). Sign-off
-failed on slack only because the pending row for slack excused nothing any more (the row is
-removed since), and on the rebuilt check because the committed models were route-7's; they
-are eco-5's since 29023a7. What stays open is the clock tree: the tree builder's roots over
-the fanout limit, the register clock slew, and the project's clock targets.
+The block is **not signed off**. The flow now builds eco-7: tree 8 (tree 5 with local
+buffers for far register loads and copies of clock buffers over a fanout of 8) and a
+global-route setup repair without buffering moves, routed and repaired by `make eco` on
+commit a2fa52c (`runs/route_8.rst`, `runs/eco_7.rst`). Eco-7 has had the flow's
+extraction, `make clock-check`, `make scan-check-final` and a full sign-off run, signoff-7
+(`signoff run signoff/usmac.toml -j 6 --record` on ee9362c, recorded in `runs/signoff.csv`):
+SIGNOFF FAIL with 27 checks passed, open on electrical and clocks, and failed on the
+rebuilt check, since no hand-off views of eco-7 were built before it. The last
+layout with a full `make signoff` (sign-off, own checks and hand-off views in one run) is
+eco-5 (tree 5, commit e27a066, `runs/eco_5.rst`, sign-off run signoff-6, SIGNOFF FAIL with
+26 checks passed), and the hand-off views in
+`handoff/` are still eco-5's. Each row names its run; where a row gives both, eco-7's
+figure comes first.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -36,100 +40,100 @@ the fanout limit, the register clock slew, and the project's clock targets.
 | Line and branch coverage | 90% | 99.856% and 99.323% | signoff-6 |
 | Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, all 20 control mutants; the three survivors are listed in `runs/bench_mutants.rst` | signoff-6 |
 | Bench runs, synthesised and final netlists | all pass | 24 of 24 items | signoff-6 |
-| Logic cells | 32,000 planned (corrected to 49,500) | 52,839 (112,904 synthesised standard cells less 60,065 synthesis buffers; 14 macros besides) | synthesis of route-7 (signoff-6 reads 112,900 synthesised cells) |
+| Logic cells | 32,000 planned (corrected to 49,500) | 52,839 (112,904 synthesised standard cells less 60,065 synthesis buffers; 14 macros besides) | synthesis of route-7 and route-8 (the same RTL and synthesis) |
 | Outline | 1.6:1 at 50% starting utilisation, frozen | 3026.66 x 1891.66 um (5.725 mm2), 1.6:1 | signoff-6 |
-| Global-route overflow | 0 | 0, after 15 extra rounds | route-7 |
-| Setup at slow, both modes | 0 ns | met, +0.029 ns (the flow's extraction +0.029 ns) | signoff-6 |
-| Hold at slow, typical and fast, both modes | 0 ns | met, +0.054 ns at fast (the flow's extraction +0.054 ns) | signoff-6 |
-| Slew, capacitance, fanout | Liberty and SDC limits | no pin over slew or capacitance; 75 clock buffers (the tree builder's roots) drive 16 against 8 | signoff-6 |
-| Static IR drop at the virus power | 1.6% (19.2 mV) | 0.59% (7.07 mV) VDD, 1.25% (15.0 mV) VSS at 131.7 mW | signoff-6 |
-| Clock skew, insertion | 0.6 ns, 3.0 ns | 1.074 ns, 3.201 ns on the routed layout | `make clock-check` in signoff-6's `make signoff` |
-| Early macro clock | 0.6 to 1.0 ns ahead of the register mean | banks and link RAM 0.695 to 0.921 ns; flow table 0.588 ns | the same |
-| `cfg_clk` balanced to `clk` at the crossing registers | within 0.1 ns | -0.223 ns | the same |
-| Register clock slew | 150 ps at typical | 164 pins over, worst 560 ps (`u_builder3.cell_queue[3][14]`) | signoff-6 |
+| Global-route overflow | 0 | 0 | route-8 |
+| Setup at slow, both modes | 0 ns | eco-7: met, +0.005 ns (the flow's extraction +0.005 ns); eco-5: +0.029 ns | signoff-7, signoff-6 |
+| Hold at slow, typical and fast, both modes | 0 ns | eco-7: met, +0.065 ns at fast (the flow's extraction +0.065 ns); eco-5: +0.054 ns | signoff-7, signoff-6 |
+| Slew, capacitance, fanout | Liberty and SDC limits | eco-7: no pin over slew; 1 pin over capacitance (`place41645`, 320 fF against 300); 1 clock buffer at fanout 10 against 8. Eco-5: 75 clock buffers at fanout 16 | signoff-7, signoff-6 |
+| Static IR drop at the virus power | 1.6% (19.2 mV) | eco-7: 0.59% (7.08 mV) VDD, 1.29% (15.5 mV) VSS at 135.8 mW; eco-5: 0.59% and 1.25% at 131.7 mW | signoff-7, signoff-6 |
+| Clock skew, insertion | 0.6 ns, 3.0 ns | eco-7: 1.539 ns, 3.511 ns; eco-5: 1.074 ns, 3.201 ns | `make clock-check` on eco-7, and in signoff-6's `make signoff` |
+| Skew of the registers behind the ports | 0.5 ns | eco-7: 0.544 ns (76 of 664 over); eco-5: met | signoff-7, signoff-6 |
+| Early macro clock | 0.6 to 1.0 ns ahead of the register mean | eco-7: flow table, link RAM and seven banks 0.614 to 0.889 ns, bank 2 0.577 ns; eco-5: flow table 0.588 ns | `make clock-check` |
+| `cfg_clk` balanced to `clk` at the crossing registers | within 0.1 ns | eco-7: -0.169 ns; eco-5: -0.223 ns | the same |
+| Register clock slew | 150 ps at typical | eco-7: 9 pins over, worst 164.5 ps (`u_builder2.free_queue[12][3]`); eco-5: 164 pins, worst 560 ps | signoff-7, signoff-6 |
 | Fill loop in one cycle | a word in every cycle that one is due | no bench run failed, so the assertion fired in none of the twelve runs | signoff-6 |
-| Scan shift through every chain | 16 chains shift | SCAN PASS | `make scan-check-final` in the same run |
-| No unknown control output after reset | none | XCHECK PASS | `make xcheck` in the same run |
-| DRC, LVS, antennas, equivalence, rtl check | clean | all pass (DRC on the kit's main rules) | signoff-6 |
+| Scan shift through every chain | 16 chains shift | SCAN PASS on eco-7 and on eco-5 | `make scan-check-final` |
+| No unknown control output after reset | none | XCHECK PASS | `make xcheck` in signoff-6's `make signoff` (the RTL is unchanged since) |
+| DRC, LVS, antennas, equivalence, rtl check | clean | all pass on eco-7 and on eco-5 (DRC on the kit's main rules) | signoff-7, signoff-6 |
 
 ## Release 1.0
 
 Release 1.0 has not been made. It needs a routed layout that signs off, or one that misses
-only on targets that three different attempts have missed. Eco-5 meets every timing,
-electrical, layout, IR and function check of sign-off except two, both from the clock
-tree:
+only on targets that three different attempts have missed. Eco-5 met every timing,
+electrical, layout, IR and function check of sign-off except two, both from the clock tree:
+75 tree-builder roots at a fanout of 16 against 8, and 164 register clock pins over 150 ps
+of slew at typical (worst 560 ps).
 
-- the tree builder's root below each of tree 5's taps drives 16 leaf buffers against the
-  cell library's fanout limit of 8 (75 buffers);
-- 164 register clock pins take over 150 ps of slew at typical (worst 560 ps): they hang on
-  leaf buffers of the builder whose registers lie hundreds of um away, below the builders'
-  clock gates, whose registers are spread over boxes of up to 820 by 681 um.
+Trees 6 and 7 were built to mend those two and stopped at the global-route gate on a
+builder side path. `runs/route_8.rst` found the cause in the global-route repair: with its
+0.8 ns margin its buffering moves strung up to 21 `rebuffer` cells in series on side paths,
+laid on one spot and timed without wire, so legalisation and routing then added about
+0.48 ns on the worst of them. Removing the chains after the repair put their loads back on
+the critical drivers and crashed `remove_buffers` on tree 5; repairing without the buffering
+moves passed the gate at -0.272 ns. Tree 8 is tree 7 with that repair. On its layout eco-7
+the fanout misses fall from 75 buffers to one (fanout 10) and the register clock slew misses
+from 164 pins to 9 (worst 164.5 ps), with setup (+0.005 ns) and hold (+0.065 ns) met at
+sign-off (signoff-7), and every other check of signoff-6 still passing. New
+misses came with it: one pin over capacitance (320 fF against 300), the skew of the
+registers behind the ports (0.544 ns against 0.5), and the project's clock skew and
+insertion grew (1.539 and 3.511 ns against eco-5's 1.074 and 3.201 ns).
 
-The project's own clock targets are missed on the same tree: 1.074 ns of skew and
-3.201 ns of insertion against 0.6 and 3.0 ns, the flow table's early branch (0.588 ns
-against 0.6 ns) and the `cfg_clk` balance (-0.223 ns against 0.1 ns). Four tree structures
-have been routed or judged: the stock builder (cts-1 to cts-3b), tree 4 (trunk and H-tree,
-route-6), tree 5 (register bisection, route-7 and eco-5) and tree 6 (tree 5 with taps of
-64 registers, local buffers for far register loads, copies of buffers over a fanout of 8
-and a balance of the taps, `runs/cts_6.rst`). Tree 6 mended the fanout and cut the worst
-clock slew on the tree-stage estimate from 0.248 to 0.086 ns, but its register skew grew
-and it stopped at the global-route gate (-0.569 ns of setup against a floor of -0.35 ns).
-Tree 7 (`runs/cts_7.rst`) kept tree 5 and added only the local buffers and the copies:
-the worst clock slew on the estimate fell from 0.248 to 0.085 ns, but it stopped at the
-same gate at -0.460 ns. Both trees lose their setup on one side path of builder 1, where the
-global-route repair lays about 3 ns of `sg13g2_buf_1` cells and the new tree puts the
-capture register 0.36 ns ahead of the launch; that chain is the next thing to take apart.
-Mending the tree by ECO instead moved clock arrivals once routed: by up to 0.8 ns with
-far-load buffers and gate moves (eco-3), and enough with copies of the 75 roots alone (eco-6,
-`runs/eco_6.rst`) to miss setup by 0.033 ns on 11 endpoints, so neither is in the flow.
-
-The hand-off views are built by `make handoff` from the final layout (eco-5). The LEF and
-the three Liberty models in `handoff/` are eco-5's, built and checked by the same `make
-signoff` (ABSTRACT PASS, MODEL PASS at all three corners) and copied with `make
-handoff-copy`. They describe a layout that is not signed off. No `--release` run was made.
+The hand-off views are built by `make handoff` from the final layout. The LEF and the three
+Liberty models in `handoff/` are eco-5's, built and checked by `make signoff` on e27a066
+(ABSTRACT PASS, MODEL PASS at all three corners) and copied with `make handoff-copy`. They
+describe a layout that is not signed off and that the flow no longer builds; no hand-off
+views of eco-7 exist yet. No `--release` run was made.
 
 ## What is closed and what is open
 
-Closed in this round (commits 29023a7 and later):
-- hold: the ECO reads the port budgets after the parasitics, saw the input port misses
-  (-0.124 ns) and repaired them; sign-off and the flow now agree on setup and hold to the
-  picosecond (+0.029 ns and +0.054 ns, `runs/eco_5.rst`);
-- capacitance: no pin over the limit on eco-5;
-- `make signoff` in one piece through the ECO, sign-off, the own checks and the hand-off
-  views (signoff-6);
-- the hand-off models rebuilt from the current layout, and the integration notes
-  (`doc/integration.rst`) updated to it.
+Closed in this round (commits a2fa52c and later; the figures come from eco-7 unless a line
+says otherwise):
+- the global-route repair's `rebuffer` chains: found to come from its buffering moves, and
+  the stage now repairs setup without them, so it lays no chain (`runs/route_8.rst`);
+- the route gate with the local clock buffers and fanout copies of tree 7: passed at
+  -0.272 ns, then routed clean, setup +0.005 ns and hold +0.065 ns after the ECO on the
+  flow's extraction (`runs/eco_7.rst`);
+- most of the fanout and clock slew misses: 75 buffers over the fanout limit down to one,
+  164 register clock pins over 150 ps down to 9;
+- the flow table's early branch (0.889 ns ahead, in its window).
 
-Closed in the rounds before (`runs/`): the rebuild from committed files at 8 threads
-(eco-3), the ECO's clean detailed route and load splits (eco-4), the release gap case and
-its design review (`doc/design_review.rst`), the pair write strobe register, the
-correlation of global route with the extraction (`runs/rc_1.rst`), and the one-round ECO
-recipe.
+Closed in the rounds before (`runs/`): hold and setup agreement between the flow and
+sign-off to the picosecond (eco-5), `make signoff` in one piece (signoff-6), the rebuild
+from committed files at 8 threads (eco-3), the ECO's clean detailed route and load splits
+(eco-4), the release gap case and its design review (`doc/design_review.rst`), the pair
+write strobe register, the correlation of global route with the extraction
+(`runs/rc_1.rst`), and the one-round ECO recipe.
 
 Open, each with its figure and cause in `signoff/pending` and `runs/`:
-- fanout of the tree builder's roots (75 at 16 against 8), `usmac:electrical`; copying them
-  in the ECO (eco-6) cost 0.062 ns of setup once routed;
-- register clock slew at typical (164 pins, worst 560 ps), `usmac:clocks`;
-- clock skew and insertion (1.074 and 3.201 ns), `clock_skew`;
-- the flow table's early branch (0.588 ns) and the `cfg_clk` balance (-0.223 ns),
+- the hand-off views of eco-7 (`make handoff-check`, `make handoff-copy`) and with them the
+  rebuilt check of sign-off, which signoff-7 failed for want of them;
+- one clock buffer at fanout 10 (`clk_split_1_0_1_1`) and one pin over capacitance
+  (`place41645`, 320 fF), `usmac:electrical`;
+- 9 register clock pins over 150 ps at typical (worst 164.5 ps), and the skew of the
+  registers behind the ports (0.544 ns against 0.5 ns), `usmac:clocks`;
+- clock skew and insertion (1.539 and 3.511 ns; eco-5 1.074 and 3.201 ns), `clock_skew`;
+- bank 2's early branch (0.577 ns) and the `cfg_clk` balance (-0.169 ns),
   `early_macro_clock`;
 - the tree-stage estimate of clock arrivals scatters by 0.15 to 0.19 ns per register from
   the routed arrivals, whichever clock wire values it reads (`runs/cts_6.rst`), so no balance
   done in the tree stage lands within the skew target once routed;
 - the ECO's timing of edited nets: it times a new or rerouted net on its old wires or on
   none, so edits that add long nets or cells that detailed placement moves can miss its
-  estimate by far more than 50 ps (`runs/eco_3.rst`);
+  estimate by far more than 50 ps (`runs/eco_3.rst`), and its electrical sizing sees only
+  the pins over a limit before it routes again (`place41645` on eco-7);
 - three surviving mutants, with their reasons in `runs/bench_mutants.rst`;
-- the global-route repair's chains of `sg13g2_buf_1` on builder 1's side paths (about
-  3 ns on one path): eco-4's, eco-6's, tree 6's and tree 7's worst setup paths run through
-  them, and they stopped trees 6 and 7 at the global-route gate (`runs/cts_7.rst`).
+- the tree stage's own repair still lays one 23-cell `rebuffer` chain in builder 1; taking
+  its buffering moves away as well (cts-9) left no chain but gated 0.044 ns worse.
 
 Noticed and not yet taken up: the capture registers of the bank read data sit far from
 their macros; grant table 3's write data lost 0.27 ns of hold on route-6 after the global-
 route stage's repair, for a reason not found; the Liberty models leave out the block's 5%
 derates, since `write_timing_model` does not apply them (`doc/integration.rst`); the
 global-route and route-gate sessions may read the SDC before their parasitics in the way
-the ECO did (not checked).
+the ECO did (not checked); a full global route of the global-route stage's repaired
+database, in a session of its own, read about 1 ns worse than the stage's incremental
+route of the same placement (`runs/route_8.rst`, not looked into).
 
 The locked cell count (64,000) is twice the planned 32,000 of the requirements. We keep
 the bar at 1.5 times the corrected planned size in `signoff/usmac.toml` instead.
