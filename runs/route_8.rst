@@ -66,7 +66,7 @@ the antenna repair that follow it.
 The chains
 ----------
 
-Walked from each ``rebuffer`` cell whose driver is not one, the probe's database after the
+Walked (``runs/route_8_chains.tcl``) from each ``rebuffer`` cell whose driver is not one, the probe's database after the
 repair holds chains of 23, 21, 14, 5 and 4 cells and several of two, most of whose cells
 drive one pin each; try A's test below (a ``rebuffer`` cell whose input net joins it to a
 ``rebuffer`` driver alone) counts 67 cells in them. The 21 cells on
@@ -128,7 +128,7 @@ Tree 8's stage database and the committed flow were compared: the flow of a2fa52
 apart from times and paths (``global-route repair: setup -0.168 ns``, ``route gate: setup
 -0.272 ns, hold 0.025 ns, setup floor -0.350 ns``), the same guides and SDC byte for byte,
 and the same instances, masters, places and connections, read instance by instance from
-both databases. The database files themselves differ in their bytes (sha1 120826e5 and
+both databases by ``runs/route_8_dump.tcl`` and compared with ``cmp``. The database files themselves differ in their bytes (sha1 120826e5 and
 afbed661).
 
 Detailed route and extraction
