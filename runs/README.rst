@@ -494,3 +494,14 @@ fast_1p32V_m40C. A dash means the stage did not produce the figure.
      - \-
      - 1 fanout pin at 10, 1 capacitance pin at 320 fF, 9 register clock pins over 150 ps at typical (worst 164.5 ps), port skew 0.544 ns; clk skew 1.539 ns, insertion 3.511 ns; IR 1.29% VSS at 135.8 mW
      - eco_7.rst
+   * - eco-7 rebuilt
+     - f5985b5 (a2fa52c's flow inputs), ``make eco`` from an empty build folder on a new machine
+     - every stage from synthesis to the ECO's extraction; hand-off views built and the timing models committed (c8071cf)
+     - base -0.298, eco +0.005 (the same as route-8 and eco-7)
+     - see the signoff-8 row, if present
+     - 0.00
+     - +0.065 at fast
+     - \-
+     - \-
+     - the same 1 capacitance pin; the 9 register clock pins over at typical read 0.193 to 0.207 ns at slow (runs/clock_slew_probe.tcl)
+     - eco_7_rebuild.rst

@@ -25,7 +25,10 @@ commit a2fa52c (`runs/route_8.rst`, `runs/eco_7.rst`). Eco-7 has had the flow's
 extraction, `make clock-check`, `make scan-check-final` and a full sign-off run, signoff-7
 (`signoff run signoff/usmac.toml -j 6 --record` on ee9362c, recorded in `runs/signoff.csv`):
 SIGNOFF FAIL with 27 checks passed, open on electrical and clocks, and failed on the
-rebuilt check, since no hand-off views of eco-7 were built before it. The last
+rebuilt check, since no hand-off views of eco-7 were built before it. Signoff-8, the
+sign-off run of `make signoff` on eco-7 rebuilt from the repository (c8071cf, with its
+hand-off views), gives SIGNOFF OPEN with 28 checks passed and the same figures; clocks and
+electrical stay open. The last
 layout with a full `make signoff` (sign-off, own checks and hand-off views in one run) is
 eco-5 (tree 5, commit e27a066, `runs/eco_5.rst`, sign-off run signoff-6, SIGNOFF FAIL with
 26 checks passed), and the hand-off views in
@@ -80,15 +83,21 @@ registers behind the ports (0.544 ns against 0.5), and the project's clock skew 
 insertion grew (1.539 and 3.511 ns against eco-5's 1.074 and 3.201 ns).
 
 The hand-off views are built by `make handoff` from the final layout. The LEF and the three
-Liberty models in `handoff/` are eco-5's, built and checked by `make signoff` on e27a066
-(ABSTRACT PASS, MODEL PASS at all three corners) and copied with `make handoff-copy`. They
-describe a layout that is not signed off and that the flow no longer builds; no hand-off
-views of eco-7 exist yet. No `--release` run was made.
+Liberty models in `handoff/` are eco-7's, built and checked by `make handoff-check` on
+f5985b5 and copied with `make handoff-copy` (c8071cf), after eco-7 was rebuilt from an
+empty build folder on a new machine to the same timing (`runs/eco_7_rebuild.rst`).
+Signoff-8, the sign-off run of `make signoff` on that layout (c8071cf, `-j 8 --record`),
+gives SIGNOFF OPEN: 28 checks pass, the rebuilt check among them, and clocks and
+electrical stay open on the pending rows below, with the figures of signoff-7 (setup
++0.00531 ns, hold +0.0646 ns, 135.75 mW; `runs/signoff.csv` unchanged). The views
+describe a layout that is not signed off. No `--release` run was made.
 
 ## What is closed and what is open
 
 Closed in this round (commits a2fa52c and later; the figures come from eco-7 unless a line
 says otherwise):
+- the rebuild of eco-7 from committed files on a new machine (route-8 -0.298 ns and eco-7
+  +0.005 ns again), its hand-off views, and sign-off's rebuilt check (signoff-8, c8071cf);
 - the global-route repair's `rebuffer` chains: found to come from its buffering moves, and
   the stage now repairs setup without them, so it lays no chain (`runs/route_8.rst`);
 - the route gate with the local clock buffers and fanout copies of tree 7: passed at
@@ -106,8 +115,6 @@ write strobe register, the correlation of global route with the extraction
 (`runs/rc_1.rst`), and the one-round ECO recipe.
 
 Open, each with its figure and cause in `signoff/pending` and `runs/`:
-- the hand-off views of eco-7 (`make handoff-check`, `make handoff-copy`) and with them the
-  rebuilt check of sign-off, which signoff-7 failed for want of them;
 - one clock buffer at fanout 10 (`clk_split_1_0_1_1`) and one pin over capacitance
   (`place41645`, 320 fF), `usmac:electrical`;
 - 9 register clock pins over 150 ps at typical (worst 164.5 ps), and the skew of the
