@@ -498,7 +498,7 @@ fast_1p32V_m40C. A dash means the stage did not produce the figure.
      - f5985b5 (a2fa52c's flow inputs), ``make eco`` from an empty build folder on a new machine
      - every stage from synthesis to the ECO's extraction; hand-off views built and the timing models committed (c8071cf)
      - base -0.298, eco +0.005 (the same as route-8 and eco-7)
-     - see the signoff-8 row, if present
+     - +0.005 (signoff-8, make signoff on c8071cf: SIGNOFF OPEN, 28 passed; clocks and electrical open; make exited 1 on clock-check)
      - 0.00
      - +0.065 at fast
      - \-

@@ -71,5 +71,6 @@ The figures it recorded (setup +0.00531 ns, hold +0.064566 ns, 135.75 mW and the
 those of signoff-7, so ``runs/signoff.csv`` did not change. The open items are the same pins
 as signoff-7's. ``make xcheck`` gave XCHECK PASS; ``make clock-check`` gave the eco-7 table
 of runs/eco_7.rst again (CLOCKS FAIL on skew 1.539 ns, insertion 3.511 ns, bank 2's early
-branch at 0.577 ns and the cfg_clk balance at -0.169 ns). The final scan shift and the
-hand-off views were still running when this record was written; their result is not in it.
+branch at 0.577 ns and the cfg_clk balance at -0.169 ns). ``make scan-check-final``
+gave SCAN PASS, and ``make handoff`` wrote the hand-off views and their manifest (ABSTRACT PASS; MODEL PASS at all three corners, 410 ports within 0.010 ns of the block). ``make
+signoff`` then exited with status 1, because the own clock check failed as above.

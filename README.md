@@ -28,7 +28,7 @@ SIGNOFF FAIL with 27 checks passed, open on electrical and clocks, and failed on
 rebuilt check, since no hand-off views of eco-7 were built before it. Signoff-8, the
 sign-off run of `make signoff` on eco-7 rebuilt from the repository (c8071cf, with its
 hand-off views), gives SIGNOFF OPEN with 28 checks passed and the same figures; clocks and
-electrical stay open. The last
+electrical stay open, and `make signoff` exits 1 on the own clock check (CLOCKS FAIL). The last
 layout with a full `make signoff` (sign-off, own checks and hand-off views in one run) is
 eco-5 (tree 5, commit e27a066, `runs/eco_5.rst`, sign-off run signoff-6, SIGNOFF FAIL with
 26 checks passed), and the hand-off views in
