@@ -70,6 +70,66 @@ for {set round 0} {$round < 4} {incr round} {
   if {$changed == 0} break
 }
 
+# Margins
+# Sign-off holds register clock pins to 150 ps of slew at typical, a corner that this session does not load, and eco-7
+# kept nine pins of u_builder2.free_queue at 152 to 166 ps there, which read 0.193 to 0.207 ns at slow (about 1.25
+# times typical, runs/eco_7_rebuild.rst). A register clock pin over 0.175 ns at slow (140 ps at typical by that ratio)
+# has its driver sized up within its family. Clock nets are never split here: eco-3's new clock wires moved arrivals
+# by up to 0.8 ns once routed (runs/eco_3.rst).
+# The nets that the ECO routes again come out longer than their extracted wire: eco-7's place41645, an sg13g2_buf_1
+# under its 300 fF before the ECO, ended at 320 fF. A driver over 260 fF at slow is sized up in the same way, and a
+# pin already on the strongest cell of its family keeps it: it is listed, never split. The design-wide limit that
+# lists them is lifted again afterwards, to a value above every Liberty limit of the kit's cells and SRAMs.
+set margin_clock_slew 0.175
+set margin_capacitance 0.260
+set margin_resized {}
+set margin_kept {}
+proc usmac_margin_size_up {pin_name reason} {
+  upvar margin_resized resized margin_kept kept
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} return
+  if {[get_property $pin direction] ne "output"} {
+    set pin [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+    if {$pin eq ""} return
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {[dict exists $resized [$inst getName]]} return
+  set stronger [usmac_stronger_master [$inst getMaster]]
+  if {$stronger eq "NULL" || [[$inst getMaster] isBlock]} {
+    dict set kept [get_full_name $pin] "[[$inst getMaster] getName] ($reason)"
+    return
+  }
+  replace_cell [$inst getName] [$stronger getName]
+  dict set resized [$inst getName] "[$stronger getName] ($reason)"
+}
+set slow_clock_pins {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
+  if {[get_property $pin slew_max] > $margin_clock_slew} {
+    lappend slow_clock_pins [get_full_name $pin]
+  }
+}
+foreach pin_name $slow_clock_pins {
+  usmac_margin_size_up $pin_name "clock pin slew"
+}
+set_max_capacitance $margin_capacitance [current_design]
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators -corner slow
+set text [sta::redirect_string_end]
+set_max_capacitance 100.0 [current_design]
+set near_capacitance 0
+foreach line [split $text "\n"] {
+  if {[string match "*(VIOLATED)*" $line]} {
+    usmac_margin_size_up [lindex $line 0] "capacitance margin"
+    incr near_capacitance
+  }
+}
+puts "electrical margins: [llength $slow_clock_pins] register clock pins over $margin_clock_slew ns at slow,\
+      $near_capacitance pins over $margin_capacitance pF; [dict size $margin_resized] cells sized up,\
+      [dict size $margin_kept] kept on the strongest cell"
+dict for {name master} $margin_resized { puts "  sized up $name to $master" }
+dict for {name master} $margin_kept { puts "  kept $name on $master" }
+
 # Loads split
 # An SRAM data output allows 64 fF. One over it gets a buffer just outside the macro's pin edge, which takes over
 # the long wire to the capture register. A cell already the strongest of its family has its loads cut in two, and
