@@ -77,11 +77,12 @@ for {set round 0} {$round < 4} {incr round} {
 # has its driver sized up within its family. Clock nets are never split here: eco-3's new clock wires moved arrivals
 # by up to 0.8 ns once routed (runs/eco_3.rst).
 # The nets that the ECO routes again come out longer than their extracted wire: eco-7's place41645, an sg13g2_buf_1
-# under its 300 fF before the ECO, ended at 320 fF. A driver over 260 fF at slow is sized up in the same way, and a
-# pin already on the strongest cell of its family keeps it: it is listed, never split. The design-wide limit that
-# lists them is lifted again afterwards, to a value above every Liberty limit of the kit's cells and SRAMs.
+# under its 300 fF before the ECO, ended at 320 fF. A driver over 87% of its own Liberty limit at slow (261 fF on
+# sg13g2_buf_1) is sized up in the same way, and a pin already on the strongest cell of its family keeps it: it is
+# listed, never split. A design-wide limit of zero lists every driver with its load; the limits come from the slow
+# Liberty files, and the design-wide limit is lifted again afterwards, above every Liberty limit of the kit.
 set margin_clock_slew 0.175
-set margin_capacitance 0.260
+set margin_capacitance 0.87
 set margin_resized {}
 set margin_kept {}
 proc usmac_margin_size_up {pin_name reason} {
@@ -112,21 +113,61 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 foreach pin_name $slow_clock_pins {
   usmac_margin_size_up $pin_name "clock pin slew"
 }
-set_max_capacitance $margin_capacitance [current_design]
+proc usmac_liberty_capacitance_limits {files} {
+  set limits {}
+  foreach file $files {
+    set channel [open $file]
+    set default ""
+    set cell ""
+    set pin ""
+    while {[gets $channel line] >= 0} {
+      if {[regexp {default_max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} {
+        set default $value
+      } elseif {[regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> cell]} {
+        set pin ""
+      } elseif {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} {
+        if {$cell ne "" && $default ne ""} { dict set limits $cell/$pin $default }
+      } elseif {$pin ne "" && [regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} {
+        dict set limits $cell/$pin $value
+      }
+    }
+    close $channel
+  }
+  return $limits
+}
+set capacitance_limits [usmac_liberty_capacitance_limits $::env(SLOW_LIB_FILES)]
+if {![dict exists $capacitance_limits sg13g2_buf_1/X]} {
+  error "no capacitance limit of sg13g2_buf_1/X read from the slow Liberty files"
+}
+set_max_capacitance 0.0 [current_design]
 sta::redirect_string_begin
 report_check_types -max_capacitance -violators -corner slow
 set text [sta::redirect_string_end]
 set_max_capacitance 100.0 [current_design]
 set near_capacitance 0
+set driver_loads 0
+set unknown_limits 0
 foreach line [split $text "\n"] {
-  if {[string match "*(VIOLATED)*" $line]} {
+  if {![string match "*(VIOLATED)*" $line]} continue
+  incr driver_loads
+  set pin [get_pins -quiet [lindex $line 0]]
+  if {$pin eq ""} continue
+  set key [get_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]/[get_property $pin lib_pin_name]
+  if {![dict exists $capacitance_limits $key]} {
+    incr unknown_limits
+    continue
+  }
+  if {[lindex $line 2] > $margin_capacitance * [dict get $capacitance_limits $key]} {
     usmac_margin_size_up [lindex $line 0] "capacitance margin"
     incr near_capacitance
   }
 }
+if {$driver_loads < 1000 || $unknown_limits > $driver_loads / 10} {
+  error "the capacitance report listed $driver_loads pins under a limit of zero, $unknown_limits without a Liberty limit"
+}
 puts "electrical margins: [llength $slow_clock_pins] register clock pins over $margin_clock_slew ns at slow,\
-      $near_capacitance pins over $margin_capacitance pF; [dict size $margin_resized] cells sized up,\
-      [dict size $margin_kept] kept on the strongest cell"
+      $near_capacitance of $driver_loads pins ($unknown_limits without a Liberty limit) over [expr {round($margin_capacitance * 100)}]% of their\
+      capacitance limit; [dict size $margin_resized] cells sized up, [dict size $margin_kept] kept on the strongest cell"
 dict for {name master} $margin_resized { puts "  sized up $name to $master" }
 dict for {name master} $margin_kept { puts "  kept $name on $master" }
 
