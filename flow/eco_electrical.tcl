@@ -22,22 +22,28 @@ proc usmac_electrical_violators {} {
   return [dict keys $pins]
 }
 
-proc usmac_stronger_master {master} {
+# The next drive strength of a master's own family, up (1) or down (-1), or NULL
+proc usmac_next_master {master step} {
   if {![regexp {^(.*)_([0-9]+)$} [$master getName] -> stem drive]} {
     return NULL
   }
   set best NULL
-  set best_drive 0
+  set best_distance 0
   foreach candidate [[$master getLib] getMasters] {
     if {![regexp {^(.*)_([0-9]+)$} [$candidate getName] -> candidate_stem candidate_drive]} continue
-    if {$candidate_stem ne $stem || $candidate_drive <= $drive} continue
+    set distance [expr {($candidate_drive - $drive) * $step}]
+    if {$candidate_stem ne $stem || $distance <= 0} continue
     if {[$candidate getName] in $::env(DONT_USE_CELLS)} continue
-    if {$best eq "NULL" || $candidate_drive < $best_drive} {
+    if {$best eq "NULL" || $distance < $best_distance} {
       set best $candidate
-      set best_drive $candidate_drive
+      set best_distance $distance
     }
   }
   return $best
+}
+
+proc usmac_stronger_master {master} {
+  return [usmac_next_master $master 1]
 }
 
 set electrical_resized {}
