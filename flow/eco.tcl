@@ -54,8 +54,10 @@ global_route -start_incremental
 # repaired by sizing and pin swaps alone, which route-6's third round timed to 10 ps. Only the hold buffers and the
 # electrical repair's few buffers are new.
 # The clock tree is left as routed: eco-3 split and buffered clock nets here, and its new clock wires, timed without
-# wire, moved clock arrivals by up to 0.8 ns once routed (runs/eco_3.rst).
+# wire, moved clock arrivals by up to 0.8 ns once routed (runs/eco_3.rst). Clock cells are only resized: drivers of
+# slow register clock pins up, and leaf drivers of port registers far from their mean down or up.
 source flow/eco_electrical.tcl
+source flow/eco_port_skew.tcl
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 
 # Hold
