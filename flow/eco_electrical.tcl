@@ -177,6 +177,39 @@ puts "electrical margins: [llength $slow_clock_pins] register clock pins over $m
 dict for {name master} $margin_resized { puts "  sized up $name to $master" }
 dict for {name master} $margin_kept { puts "  kept $name on $master" }
 
+# Clock drivers already the strongest of their family
+# Eco-7's nine slow register clock pins hang on one leaf sg13g2_buf_16 of the tree builder that sits 130 to 190 um
+# south of them, because the tree stage gave its other load group a local buffer 350 um to the west and left the
+# driver where the builder had put it for both. Such a driver moves half way towards the centre of its slow pins,
+# which shortens their wire and lengthens the one to its other loads; detailed placement below legalises it, and the
+# router lays its nets again. The move is blind in this session, whose wires are the extracted ones.
+set moved_drivers {}
+foreach pin_name $slow_clock_pins {
+  set pin [get_pins $pin_name]
+  set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+  if {$driver eq "" || ![dict exists $margin_kept [get_full_name $driver]]} continue
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  if {[dict exists $moved_drivers [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+  set slow {}
+  foreach other $slow_clock_pins {
+    if {[get_full_name [get_nets -of_objects [get_pins $other]]] eq [get_full_name [get_nets -of_objects $pin]]} {
+      lappend slow [sta::sta_to_db_pin [get_pins $other]]
+    }
+  }
+  lassign [usmac_pin_centre $slow] cx cy
+  lassign [$inst getLocation] x y
+  set nx [expr {($x + $cx) / 2}]
+  set ny [expr {($y + $cy) / 2}]
+  if {abs($nx - $x) + abs($ny - $y) < 20 * [[ord::get_db_block] getDbUnitsPerMicron]} continue
+  $inst setLocation $nx $ny
+  $inst setPlacementStatus PLACED
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  dict set moved_drivers [$inst getName] [format "from (%.1f, %.1f) to (%.1f, %.1f) um, towards %d slow pins" \
+    [expr {double($x) / $units}] [expr {double($y) / $units}] [expr {double($nx) / $units}] [expr {double($ny) / $units}] \
+    [llength $slow]]
+}
+dict for {name move} $moved_drivers { puts "  moved $name $move" }
+
 # Loads split
 # An SRAM data output allows 64 fF. One over it gets a buffer just outside the macro's pin edge, which takes over
 # the long wire to the capture register. A cell already the strongest of its family has its loads cut in two, and
