@@ -106,9 +106,6 @@ proc usmac_balance_branches {} {
           set net [$buffer_input getNet]
           set arrival [usmac_net_arrival $net]
           if {$arrival eq ""} break
-          # The cell library's fanout limit of 8 binds here too: eco-7's clk_split_1_0_1_1 took a ninth and tenth
-          # load after the tree stage's fanout copies, and a net with eight loads and its driver is passed over
-          if {[llength [$net getITerms]] > 8} continue
           set error [expr {abs($mean - ($branch_mean + $arrival - $start))}]
           if {$error < $best_error} {
             set best $net

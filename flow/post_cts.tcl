@@ -231,12 +231,6 @@ while {1} {
 }
 set crossing_mean [usmac_register_mean cfg_clk $crossing]
 
-# The branch and gate moves above hang clock gates on tree nets, and a move onto a net that has eight loads breaks
-# the fanout limit (eco-7's clk_split_1_0_1_1 at 10). The split runs again here, and copies any buffer over 8 beside
-# itself on its input net.
-set clock_fanout_late [usmac_clock_fanout_split]
-estimate_parasitics -placement
-
 # Clock arrivals at the slow corner
 lassign [::clock_arrival::measure clk] name register_pins means
 set latencies {}
@@ -261,7 +255,7 @@ puts $report [format "crossing registers on cfg_clk %d, mean %.3f ns, before the
   [dict size $crossing] [expr {$crossing_mean * 1e9}] [expr {$cfg_unbalanced * 1e9}] [llength $balance_cells]]
 puts $report [format "clk registers that they meet %d, mean %.3f ns" [dict size $met] [expr {$met_mean * 1e9}]]
 puts $report "far register loads: [lindex $clock_local 1] local buffers on [lindex $clock_local 0] nets"
-puts $report "fanout: $clock_fanout_copies buffer copies, $clock_fanout_late more after the branch and gate moves"
+puts $report "fanout: $clock_fanout_copies buffer copies"
 puts $report "gated branches: [lindex $gate_balance_cells 0] delay cells, [lindex $gate_balance_cells 1] gate moves"
 foreach move $moves {
   lassign $move gate_name net_name start arrival target
