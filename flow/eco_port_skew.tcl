@@ -6,8 +6,12 @@
 # the routed tree makes the difference, so the mending is done here, on the extracted layout: the leaf driver of an
 # early port register steps down through the drive strengths of its own family, and that of a late one up, while
 # every register clock pin on the net stays under the clock slew margin of flow/eco_electrical.tcl and no port
-# register on it passes the mean by the target on the other side. Sizing keeps each net's extracted wire, so the
-# arrivals read here hold once the driver is routed again; no clock net is split or added.
+# register on it passes the mean by the target on the other side. Where the leaf driver has no further size, its
+# parent up the branch is tried. Sizing keeps each net's extracted wire, so the arrivals read here hold once the
+# driver is routed again; no clock net is split or added.
+# The mean is that of every clk register, as the SDC's port budgets and sign-off take it: on the route-8 rebuild it
+# read 2.597 ns, and u_builder3.spare_data[11] -0.545 ns from it with 76 of 668 port registers over 0.5 ns, where
+# signoff-7 read 2.602 ns, 2.059 ns and 76 of 664 on eco-7 (runs/port_skew_probe.tcl, runs/eco_8.rst).
 
 # usmac_next_master and margin_clock_slew come from flow/eco_electrical.tcl, which runs first.
 set port_skew_target 0.42e-9
@@ -40,87 +44,108 @@ proc usmac_port_register_pins {} {
   return $pins
 }
 
-# Slow arrivals of the given clock pins, midway between early and late, and their mean
-proc usmac_slow_arrivals {pins} {
-  sta::worst_slack_cmd max
+# Slow arrivals of the port registers, by name, and the mean slow arrival of every clk register
+proc usmac_port_arrivals {port_names} {
+  lassign [::clock_arrival::measure clk] name register_pins means
   set arrivals {}
-  set sum 0.0
-  foreach pin $pins {
-    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-    set arrival [dict get $times clk slow]
-    dict set arrivals [get_full_name $pin] $arrival
-    set sum [expr {$sum + $arrival}]
+  dict for {pin corners} $register_pins {
+    set pin_name [sta::get_full_name $pin]
+    if {[dict exists $port_names $pin_name]} {
+      dict set arrivals $pin_name [dict get $corners slow]
+    }
   }
-  return [list $arrivals [expr {$sum / [llength $pins]}]]
+  return [list $arrivals [dict get $means slow]]
 }
 
-# Whether every clock pin of a net stays under the slew margin, and no port register on it passes the target on the
-# side away from the one being mended
-proc usmac_leaf_fits {net arrivals mean side} {
+# How far the port registers lie outside the target, summed
+proc usmac_port_excess {arrivals mean} {
+  set excess 0.0
+  dict for {name arrival} $arrivals {
+    set excess [expr {$excess + max(0.0, abs($arrival - $mean) - $::port_skew_target)}]
+  }
+  return $excess
+}
+
+# Whether every register clock pin that a cell drives stays under the slew margin
+proc usmac_drives_slew_fits {cell_name} {
+  set net [get_nets -of_objects [get_pins -of_objects [get_cells $cell_name] -filter "direction == output"]]
   foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
     if {[get_property $pin slew_max] > $::margin_clock_slew} {
-      return 0
-    }
-    set name [get_full_name $pin]
-    if {![dict exists $arrivals $name]} continue
-    set offset [expr {[dict get $arrivals $name] - $mean}]
-    if {($side eq "early" && $offset > $::port_skew_target) || ($side eq "late" && $offset < -$::port_skew_target)} {
       return 0
     }
   }
   return 1
 }
 
-set port_pins [usmac_port_register_pins]
-lassign [usmac_slow_arrivals $port_pins] arrivals mean
+# Clock buffers from a register clock pin up its branch, leaf first, up to a clock gate or three levels
+proc usmac_branch_buffers {pin_name} {
+  set buffers {}
+  set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+  set net [$iterm getNet]
+  while {[llength $buffers] < 3 && [set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} break
+    lappend buffers [$inst getName]
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} break
+  }
+  return $buffers
+}
+
+set port_names {}
+foreach pin [usmac_port_register_pins] {
+  dict set port_names [get_full_name $pin] 1
+}
+lassign [usmac_port_arrivals $port_names] arrivals mean
+set excess [usmac_port_excess $arrivals $mean]
 set port_skew_before [tcl::mathfunc::max {*}[lmap {name arrival} $arrivals {expr {abs($arrival - $mean)}}]]
+set port_skew_over_before [llength [lmap {name arrival} $arrivals {
+  expr {abs($arrival - $mean) > 0.5e-9 ? 1 : [continue]}
+}]]
 set port_skew_sized {}
 set port_skew_kept {}
-for {set round 0} {$round < 6} {incr round} {
-  # Leaf drivers of the port registers outside the target, with the side they lie on
-  set drivers {}
-  foreach pin $port_pins {
-    set offset [expr {[dict get $arrivals [get_full_name $pin]] - $mean}]
-    if {abs($offset) <= $port_skew_target} continue
-    set net [get_nets -of_objects $pin]
-    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
-    if {$driver eq ""} continue
-    dict set drivers [get_full_name [get_cells -of_objects $driver]] [expr {$offset < 0 ? "early" : "late"}]
-  }
-  if {![dict size $drivers]} break
+for {set round 0} {$round < 8 && $excess > 0} {incr round} {
   set changed 0
-  dict for {cell_name side} $drivers {
-    if {[dict exists $port_skew_kept $cell_name]} continue
-    set inst [[ord::get_db_block] findInst $cell_name]
-    set master [$inst getMaster]
-    if {![string match sg13g2_buf_* [$master getName]]} {
-      dict set port_skew_kept $cell_name "[$master getName], not a buffer ($side)"
-      continue
-    }
-    set next [usmac_next_master $master [expr {$side eq "early" ? -1 : 1}]]
-    if {$next eq "NULL"} {
-      dict set port_skew_kept $cell_name "[$master getName], no further size ($side)"
-      continue
-    }
-    replace_cell $cell_name [$next getName]
-    lassign [usmac_slow_arrivals $port_pins] trial_arrivals trial_mean
-    set net [get_nets -of_objects [get_pins $cell_name/X]]
-    if {[usmac_leaf_fits $net $trial_arrivals $trial_mean $side]} {
-      dict set port_skew_sized $cell_name "[$master getName] to [$next getName] ($side)"
-      set arrivals $trial_arrivals
-      set mean $trial_mean
-      incr changed
-    } else {
+  set tried {}
+  dict for {name arrival} $arrivals {
+    set offset [expr {$arrival - $mean}]
+    if {abs($offset) <= $port_skew_target} continue
+    set step [expr {$offset < 0 ? -1 : 1}]
+    foreach cell_name [usmac_branch_buffers $name] {
+      if {[dict exists $tried $cell_name]} break
+      dict set tried $cell_name 1
+      set inst [[ord::get_db_block] findInst $cell_name]
+      set master [$inst getMaster]
+      set next [usmac_next_master $master $step]
+      if {$next eq "NULL"} {
+        dict set port_skew_kept $cell_name "[$master getName], no further size"
+        continue
+      }
+      replace_cell $cell_name [$next getName]
+      lassign [usmac_port_arrivals $port_names] trial_arrivals trial_mean
+      set trial_excess [usmac_port_excess $trial_arrivals $trial_mean]
+      if {$trial_excess < $excess && [usmac_drives_slew_fits $cell_name]} {
+        dict set port_skew_sized $cell_name "to [$next getName]"
+        dict unset port_skew_kept $cell_name
+        set arrivals $trial_arrivals
+        set mean $trial_mean
+        set excess $trial_excess
+        incr changed
+        break
+      }
       replace_cell $cell_name [$master getName]
-      dict set port_skew_kept $cell_name "[$master getName], the next size breaks the slew margin or the target ($side)"
+      dict set port_skew_kept $cell_name "[$master getName], the next size adds to the excess or breaks the slew margin"
     }
   }
   if {!$changed} break
-  lassign [usmac_slow_arrivals $port_pins] arrivals mean
 }
 set port_skew_after [tcl::mathfunc::max {*}[lmap {name arrival} $arrivals {expr {abs($arrival - $mean)}}]]
-puts [format "port skew: %d port registers, mean %.3f ns, worst offset %.3f ns before and %.3f ns after; %d drivers\
-  sized, %d kept" [llength $port_pins] [expr {$mean * 1e9}] [expr {$port_skew_before * 1e9}] \
-  [expr {$port_skew_after * 1e9}] [dict size $port_skew_sized] [dict size $port_skew_kept]]
+set port_skew_over_after [llength [lmap {name arrival} $arrivals {
+  expr {abs($arrival - $mean) > 0.5e-9 ? 1 : [continue]}
+}]]
+puts [format "port skew: %d port registers, clk mean %.3f ns; worst offset %.3f ns and %d over 0.5 ns before, %.3f ns\
+  and %d after; %d cells sized, %d kept" [dict size $arrivals] [expr {$mean * 1e9}] [expr {$port_skew_before * 1e9}] \
+  $port_skew_over_before [expr {$port_skew_after * 1e9}] $port_skew_over_after [dict size $port_skew_sized] \
+  [dict size $port_skew_kept]]
 dict for {name change} $port_skew_sized { puts "  sized $name $change" }
 dict for {name reason} $port_skew_kept { puts "  kept $name on $reason" }
