@@ -505,3 +505,36 @@ fast_1p32V_m40C. A dash means the stage did not produce the figure.
      - \-
      - the same 1 capacitance pin; the 9 register clock pins over at typical read 0.193 to 0.207 ns at slow (runs/clock_slew_probe.tcl)
      - eco_7_rebuild.rst
+   * - route-9 (tree 8 with a fanout guard on the branch balance)
+     - dae4dae (reverted in 1a9b1ba), ``make`` of the base extraction from the placement of this session's route-8 rebuild
+     - global route; stopped at the route gate
+     - -0.745 at the route gate (route-8 rebuilt: -0.272)
+     - \-
+     - \-
+     - +0.031 at the route gate
+     - 0
+     - \-
+     - no clock net over 8 loads at the tree stage; not taken
+     - route_9.rst
+   * - eco-8
+     - a2bc5c2 (31b59a8 without the eco-9 commits), ``make eco`` on route-8 rebuilt from an empty build folder (d00a31b's flow to the base extraction: -0.298)
+     - ECO and extraction; sign-off of electrical (clocks stopped)
+     - +0.013
+     - \-
+     - 0.00
+     - +0.056 at fast
+     - \-
+     - \-
+     - fanout met; 3 capacitance pins (place41645 314 fF, place38181 304 fF, a link RAM output 67 fF against 64)
+     - eco_8.rst
+   * - eco-9
+     - 48aba46, ``make eco`` on the same route-8 rebuild
+     - ECO and extraction; sign-off of electrical and clocks; full sign-off run signoff-9 (d554d3f)
+     - +0.012
+     - +0.012 (signoff-9 on d554d3f: SIGNOFF OPEN, 29 passed; electrical open on place41645 at 320 fF; clocks pass)
+     - 0.00
+     - +0.056 at fast
+     - \-
+     - \-
+     - fanout, register clock slew and port skew met; 1 capacitance pin (place41645, 320 fF); clk skew 1.573 ns, insertion 3.533 ns
+     - eco_8.rst

@@ -9,8 +9,8 @@ burst ports to the upstream PHY. It is one flat block, `usmac`, in IHP SG13G2 at
 
 ![Routed layout](doc/usmac_layout.png)
 
-Routed layout of eco-7, tree 8's route after its ECO (flow of commit a2fa52c, RTL of
-2f8dc3b, `make doc-image` at ee9362c): banks in two mirrored columns facing their pin
+Routed layout of eco-9, the ECO of tree 8's route (flow of commit 48aba46, RTL of
+2f8dc3b, `make doc-image` on that layout): banks in two mirrored columns facing their pin
 channels, grant tables along the north edge, the flow table above the link RAM in the
 centre strip, the crossbar below them, and the builders with all stream and burst pins
 along the south edge. The picture shows the cell area filled, since fill cells cover every
@@ -18,117 +18,98 @@ free site.
 
 ## Targets
 
-The block is **not signed off**. The flow now builds eco-7: tree 8 (tree 5 with local
-buffers for far register loads and copies of clock buffers over a fanout of 8) and a
-global-route setup repair without buffering moves, routed and repaired by `make eco` on
-commit a2fa52c (`runs/route_8.rst`, `runs/eco_7.rst`). Eco-7 has had the flow's
-extraction, `make clock-check`, `make scan-check-final` and a full sign-off run, signoff-7
-(`signoff run signoff/usmac.toml -j 6 --record` on ee9362c, recorded in `runs/signoff.csv`):
-SIGNOFF FAIL with 27 checks passed, open on electrical and clocks, and failed on the
-rebuilt check, since no hand-off views of eco-7 were built before it. Signoff-8, the
-sign-off run of `make signoff` on eco-7 rebuilt from the repository (c8071cf, with its
-hand-off views), gives SIGNOFF OPEN with 28 checks passed and the same figures; clocks and
-electrical stay open, and `make signoff` exits 1 on the own clock check (CLOCKS FAIL). The last
-layout with a full `make signoff` (sign-off, own checks and hand-off views in one run) is
-eco-5 (tree 5, commit e27a066, `runs/eco_5.rst`, sign-off run signoff-6, SIGNOFF FAIL with
-26 checks passed), and the hand-off views in
-`handoff/` are still eco-5's. Each row names its run; where a row gives both, eco-7's
-figure comes first.
+The block is **not signed off**. The flow now builds eco-9: tree 8's route (route-8,
+rebuilt from an empty build folder this round) and an ECO that adds electrical margins, a
+copy of the one clock buffer over the fanout limit, a move of two leaf clock buffers
+towards their slow register clock pins, and a sizing of builder 3's clock buffers for the
+skew of the registers behind the ports (`make eco` on commit 48aba46, `runs/eco_8.rst`).
+Its sign-off run, signoff-9 (`signoff run signoff/usmac.toml -j 8 --record` on d554d3f,
+with eco-9's hand-off views), gives SIGNOFF OPEN: 29 checks pass, and only electrical stays open, on its pending row (one pin over capacitance). `make xcheck`, `make scan-check-final` and the hand-off checks pass on eco-9; `make clock-check` fails on the project's own clock targets, as on every layout before. Each row names its run; where a row
+gives two layouts, eco-9's figure comes first.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, workload run | 8.0 bytes/cycle | 8.000 | signoff-6 |
-| Dispatch to first burst word, without contention | 12 cycles | 10 in the latency run (signoff-6); 11 behind one zero-length grant (`make sim` at b853286) | signoff-6, `make sim` |
-| Bench runs, RTL | all pass | 16 of 16 items (twelve runs) | signoff-6 |
-| Line and branch coverage | 90% | 99.856% and 99.323% | signoff-6 |
-| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, all 20 control mutants; the three survivors are listed in `runs/bench_mutants.rst` | signoff-6 |
-| Bench runs, synthesised and final netlists | all pass | 24 of 24 items | signoff-6 |
+| Throughput, workload run | 8.0 bytes/cycle | 8.000 | signoff-9 |
+| Dispatch to first burst word, without contention | 12 cycles | 10 in the latency run (signoff-9); 11 behind one zero-length grant (`make sim` at b853286) | signoff-9, `make sim` |
+| Bench runs, RTL | all pass | 16 of 16 items (twelve runs) | signoff-9 |
+| Line and branch coverage | 90% | 99.856% and 99.323% | signoff-9 |
+| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, all 20 control mutants; the three survivors are listed in `runs/bench_mutants.rst` | signoff-9 |
+| Bench runs, synthesised and final netlists | all pass | 24 of 24 items | signoff-9 |
 | Logic cells | 32,000 planned (corrected to 49,500) | 52,839 (112,904 synthesised standard cells less 60,065 synthesis buffers; 14 macros besides) | synthesis of route-7 and route-8 (the same RTL and synthesis) |
-| Outline | 1.6:1 at 50% starting utilisation, frozen | 3026.66 x 1891.66 um (5.725 mm2), 1.6:1 | signoff-6 |
+| Outline | 1.6:1 at 50% starting utilisation, frozen | 3026.66 x 1891.66 um (5.725 mm2), 1.6:1 | signoff-9 |
 | Global-route overflow | 0 | 0 | route-8 |
-| Setup at slow, both modes | 0 ns | eco-7: met, +0.005 ns (the flow's extraction +0.005 ns); eco-5: +0.029 ns | signoff-7, signoff-6 |
-| Hold at slow, typical and fast, both modes | 0 ns | eco-7: met, +0.065 ns at fast (the flow's extraction +0.065 ns); eco-5: +0.054 ns | signoff-7, signoff-6 |
-| Slew, capacitance, fanout | Liberty and SDC limits | eco-7: no pin over slew; 1 pin over capacitance (`place41645`, 320 fF against 300); 1 clock buffer at fanout 10 against 8. Eco-5: 75 clock buffers at fanout 16 | signoff-7, signoff-6 |
-| Static IR drop at the virus power | 1.6% (19.2 mV) | eco-7: 0.59% (7.08 mV) VDD, 1.29% (15.5 mV) VSS at 135.8 mW; eco-5: 0.59% and 1.25% at 131.7 mW | signoff-7, signoff-6 |
-| Clock skew, insertion | 0.6 ns, 3.0 ns | eco-7: 1.539 ns, 3.511 ns; eco-5: 1.074 ns, 3.201 ns | `make clock-check` on eco-7, and in signoff-6's `make signoff` |
-| Skew of the registers behind the ports | 0.5 ns | eco-7: 0.544 ns (76 of 664 over); eco-5: met | signoff-7, signoff-6 |
-| Early macro clock | 0.6 to 1.0 ns ahead of the register mean | eco-7: flow table, link RAM and seven banks 0.614 to 0.889 ns, bank 2 0.577 ns; eco-5: flow table 0.588 ns | `make clock-check` |
-| `cfg_clk` balanced to `clk` at the crossing registers | within 0.1 ns | eco-7: -0.169 ns; eco-5: -0.223 ns | the same |
-| Register clock slew | 150 ps at typical | eco-7: 9 pins over, worst 164.5 ps (`u_builder2.free_queue[12][3]`); eco-5: 164 pins, worst 560 ps | signoff-7, signoff-6 |
-| Fill loop in one cycle | a word in every cycle that one is due | no bench run failed, so the assertion fired in none of the twelve runs | signoff-6 |
-| Scan shift through every chain | 16 chains shift | SCAN PASS on eco-7 and on eco-5 | `make scan-check-final` |
-| No unknown control output after reset | none | XCHECK PASS | `make xcheck` in signoff-6's `make signoff` (the RTL is unchanged since) |
-| DRC, LVS, antennas, equivalence, rtl check | clean | all pass on eco-7 and on eco-5 (DRC on the kit's main rules) | signoff-7, signoff-6 |
+| Setup at slow, both modes | 0 ns | eco-9: met, +0.0124 ns (the flow's extraction +0.012 ns); eco-7: +0.005 ns | signoff-9, signoff-7 |
+| Hold at slow, typical and fast, both modes | 0 ns | eco-9: met, +0.0561 ns at fast (the flow's extraction +0.056 ns); eco-7: +0.065 ns | signoff-9, signoff-7 |
+| Slew, capacitance, fanout | Liberty and SDC limits | eco-9: no pin over slew or fanout; 1 pin over capacitance (`place41645`, 320 fF against 300). Eco-7: the same pin at 320 fF and 1 clock buffer at fanout 10 | signoff-9, signoff-7 |
+| Static IR drop at the virus power | 1.6% (19.2 mV) | eco-9: 0.59% (7.08 mV) VDD, 1.30% (15.5 mV) VSS at 135.7 mW; eco-7: 0.59% VDD, 1.29% VSS at 135.8 mW | signoff-9, signoff-7 |
+| Clock skew, insertion | 0.6 ns, 3.0 ns | eco-9: 1.573 ns, 3.533 ns; eco-7: 1.539 ns, 3.511 ns | `make clock-check` on each |
+| Skew of the registers behind the ports | 0.5 ns | eco-9: met (sign-off's clocks group passes); eco-7: 0.544 ns (76 of 664 over) | signoff-9, signoff-7 |
+| Early macro clock | 0.6 to 1.0 ns ahead of the register mean | eco-9: flow table, link RAM and seven banks 0.609 to 0.874 ns, bank 2 0.572 ns; eco-7: bank 2 0.577 ns | `make clock-check` |
+| `cfg_clk` balanced to `clk` at the crossing registers | within 0.1 ns | eco-9: -0.172 ns; eco-7: -0.169 ns | the same |
+| Register clock slew | 150 ps at typical | eco-9: met (sign-off's clocks group passes); eco-7: 9 pins over, worst 164.5 ps | signoff-9, signoff-7 |
+| Fill loop in one cycle | a word in every cycle that one is due | no bench run failed, so the assertion fired in none of the twelve runs | signoff-9 |
+| Scan shift through every chain | 16 chains shift | SCAN PASS on eco-9 and on eco-7 | `make scan-check-final` |
+| No unknown control output after reset | none | XCHECK PASS | `make xcheck` on d554d3f (the RTL is unchanged since signoff-6) |
+| DRC, LVS, antennas, equivalence, rtl check | clean | all pass on eco-9 and on eco-7 (DRC on the kit's main rules) | signoff-9, signoff-7 |
 
 ## Release 1.0
 
 Release 1.0 has not been made. It needs a routed layout that signs off, or one that misses
-only on targets that three different attempts have missed. Eco-5 met every timing,
-electrical, layout, IR and function check of sign-off except two, both from the clock tree:
-75 tree-builder roots at a fanout of 16 against 8, and 164 register clock pins over 150 ps
-of slew at typical (worst 560 ps).
-
-Trees 6 and 7 were built to mend those two and stopped at the global-route gate on a
-builder side path. `runs/route_8.rst` found the cause in the global-route repair: with its
-0.8 ns margin its buffering moves strung up to 21 `rebuffer` cells in series on side paths,
-laid on one spot and timed without wire, so legalisation and routing then added about
-0.48 ns on the worst of them. Removing the chains after the repair put their loads back on
-the critical drivers and crashed `remove_buffers` on tree 5; repairing without the buffering
-moves passed the gate at -0.272 ns. Tree 8 is tree 7 with that repair. On its layout eco-7
-the fanout misses fall from 75 buffers to one (fanout 10) and the register clock slew misses
-from 164 pins to 9 (worst 164.5 ps), with setup (+0.005 ns) and hold (+0.065 ns) met at
-sign-off (signoff-7), and every other check of signoff-6 still passing. New
-misses came with it: one pin over capacitance (320 fF against 300), the skew of the
-registers behind the ports (0.544 ns against 0.5), and the project's clock skew and
-insertion grew (1.539 and 3.511 ns against eco-5's 1.074 and 3.201 ns).
+only on targets that three different attempts have missed. Eco-9 misses sign-off on one
+pin: `place41645`, an `sg13g2_buf_1` on a 460 um net, at 320 fF against 300 fF. Its first
+route had 182 fF; the ECO's detailed placement shifted the cell by 12.5 um, the net lost
+its wire and was routed again at 309 fF in the flow's extraction, after the ECO's margin
+pass had read the first route (`runs/eco_8.rst`). The project's own clock targets (skew,
+insertion, bank 2's early branch, the `cfg_clk` balance) stay missed as before.
 
 The hand-off views are built by `make handoff` from the final layout. The LEF and the three
-Liberty models in `handoff/` are eco-7's, built and checked by `make handoff-check` on
-f5985b5 and copied with `make handoff-copy` (c8071cf), after eco-7 was rebuilt from an
-empty build folder on a new machine to the same timing (`runs/eco_7_rebuild.rst`).
-Signoff-8, the sign-off run of `make signoff` on that layout (c8071cf, `-j 8 --record`),
-gives SIGNOFF OPEN: 28 checks pass, the rebuilt check among them, and clocks and
-electrical stay open on the pending rows below, with the figures of signoff-7 (setup
-+0.00531 ns, hold +0.0646 ns, 135.75 mW; `runs/signoff.csv` unchanged). The views
-describe a layout that is not signed off. No `--release` run was made.
+Liberty models in `handoff/` are eco-9's, built and checked by `make handoff-check` on
+48aba46 (ABSTRACT PASS; MODEL PASS at all three corners) and copied with
+`make handoff-copy` (d554d3f); the abstract came out equal to eco-7's. They describe a
+layout that is not signed off. No `--release` run was made.
 
 ## What is closed and what is open
 
-Closed in this round (commits a2fa52c and later; the figures come from eco-7 unless a line
+Closed in this round (commits d00a31b and later; the figures come from eco-9 unless a line
 says otherwise):
-- the rebuild of eco-7 from committed files on a new machine (route-8 -0.298 ns and eco-7
-  +0.005 ns again), its hand-off views, and sign-off's rebuilt check (signoff-8, c8071cf);
-- the global-route repair's `rebuffer` chains: found to come from its buffering moves, and
-  the stage now repairs setup without them, so it lays no chain (`runs/route_8.rst`);
-- the route gate with the local clock buffers and fanout copies of tree 7: passed at
-  -0.272 ns, then routed clean, setup +0.005 ns and hold +0.065 ns after the ECO on the
-  flow's extraction (`runs/eco_7.rst`);
-- most of the fanout and clock slew misses: 75 buffers over the fanout limit down to one,
-  164 register clock pins over 150 ps down to 9;
-- the flow table's early branch (0.889 ns ahead, in its window).
+- the fanout miss: the ECO copies a clock buffer over the fanout limit beside itself
+  (`clk_split_1_0_1_1`, 10 loads, split five and five); sign-off's fanout items pass;
+- the register clock slew at typical: the ECO moves the two leaf clock buffers of the nine
+  slow pins towards them, and on eco-9 sign-off's clocks group passes (eco-8, without the
+  move, was stopped before its clocks group ended, so the move's share is not measured);
+- the skew of the registers behind the ports: 76 of 664 over 0.5 ns on eco-7; the ECO sizes
+  four clock buffers of builder 3's early branch down against the mean of every clk register,
+  as sign-off takes it (worst 0.536 to 0.454 ns in its own session); sign-off's clocks group
+  passes, and `usmac:clocks` is off the pending list;
+- electrical margins in the ECO: drivers over 87% of their capacitance limit before the
+  reroute are sized up (23 cells on eco-9), and drivers of register clock pins over
+  0.175 ns at slow are sized up or, when already the strongest of their family, moved.
 
-Closed in the rounds before (`runs/`): hold and setup agreement between the flow and
-sign-off to the picosecond (eco-5), `make signoff` in one piece (signoff-6), the rebuild
-from committed files at 8 threads (eco-3), the ECO's clean detailed route and load splits
-(eco-4), the release gap case and its design review (`doc/design_review.rst`), the pair
-write strobe register, the correlation of global route with the extraction
-(`runs/rc_1.rst`), and the one-round ECO recipe.
+Tried and not taken: a fanout guard in the tree stage's branch balance (route-9), which
+stopped at the route gate at -0.745 ns (`runs/route_9.rst`).
+
+Closed in the rounds before (`runs/`): the rebuild of eco-7 on a new machine and sign-off's
+rebuilt check (signoff-8), hold and setup agreement between the flow and sign-off to the
+picosecond (eco-5), `make signoff` in one piece (signoff-6), the rebuild from committed
+files at 8 threads (eco-3), the ECO's clean detailed route and load splits (eco-4), the
+release gap case and its design review (`doc/design_review.rst`), the pair write strobe
+register, the correlation of global route with the extraction (`runs/rc_1.rst`), the
+global-route repair's `rebuffer` chains (`runs/route_8.rst`) and the one-round ECO recipe.
 
 Open, each with its figure and cause in `signoff/pending` and `runs/`:
-- one clock buffer at fanout 10 (`clk_split_1_0_1_1`) and one pin over capacitance
-  (`place41645`, 320 fF), `usmac:electrical`;
-- 9 register clock pins over 150 ps at typical (worst 164.5 ps), and the skew of the
-  registers behind the ports (0.544 ns against 0.5 ns), `usmac:clocks`;
-- clock skew and insertion (1.539 and 3.511 ns; eco-5 1.074 and 3.201 ns), `clock_skew`;
-- bank 2's early branch (0.577 ns) and the `cfg_clk` balance (-0.169 ns),
-  `early_macro_clock`;
+- one pin over capacitance (`place41645`, 320 fF against 300 fF), `usmac:electrical`; the
+  next attempt locks the cells that the ECO leaves unchanged through its detailed
+  placement, so that their nets keep their first routes;
+- clock skew and insertion (1.573 and 3.533 ns against 0.6 and 3.0 ns), `clock_skew`;
+- bank 2's early branch (0.572 ns against 0.6 to 1.0 ns) and the `cfg_clk` balance
+  (-0.172 ns against 0.1 ns), `early_macro_clock`;
 - the tree-stage estimate of clock arrivals scatters by 0.15 to 0.19 ns per register from
   the routed arrivals, whichever clock wire values it reads (`runs/cts_6.rst`), so no balance
   done in the tree stage lands within the skew target once routed;
 - the ECO's timing of edited nets: it times a new or rerouted net on its old wires or on
-  none, so edits that add long nets or cells that detailed placement moves can miss its
-  estimate by far more than 50 ps (`runs/eco_3.rst`), and its electrical sizing sees only
-  the pins over a limit before it routes again (`place41645` on eco-7);
+  none, so a net that it routes again can come out far from its extracted wire
+  (`place41645`: 182 fF first, 309 fF routed again), and edits that add long nets can miss
+  its estimate by far more than 50 ps (`runs/eco_3.rst`);
 - three surviving mutants, with their reasons in `runs/bench_mutants.rst`;
 - the tree stage's own repair still lays one 23-cell `rebuffer` chain in builder 1; taking
   its buffering moves away as well (cts-9) left no chain but gated 0.044 ns worse.
@@ -174,7 +155,7 @@ Changes after the freeze, each for a report (`runs/rtl_2.rst`):
 | `make model` | the Murphi models (needs the `rumur` package; outside CI) |
 | `make place`, `make flow-check` | the flow through placement, and the floorplan and scan check |
 | `make grt`, `make route`, `make final` | global route (stops on overflow or timing far from closure), detailed route, GDS |
-| `make eco` | extraction at sign-off's corners, the timing ECO on the routed database (sizing, hold buffers, electrical sizing with SRAM output buffers and load splits; the clock tree and the rebuffer chains are left as routed) and its extraction |
+| `make eco` | extraction at sign-off's corners, the timing ECO on the routed database (sizing, hold buffers, electrical sizing with margins, SRAM output buffers and load splits; clock cells only copied over a fanout of 8, sized or moved for clock slew and port skew; the rebuffer chains left as routed) and its extraction |
 | `make clock-check`, `make scan-check-final` | clock skew, insertion, macro arrivals and `cfg_clk` balance; scan shift through every chain of the final netlist |
 | `make signoff` | every stage from a clean checkout to the ECO's GDS, the hand-off abstract and models, `signoff run --record`, the own checks and the IR report (outside CI; about five hours at 8 threads) |
 | `make handoff` | GDS, database, LEF, netlist, SPEF, Liberty, SDC, pin order and the IR report with its activity source, into `build/handoff/`, with the LEF and model checks |
