@@ -200,10 +200,10 @@ foreach pin_name $slow_clock_pins {
   lassign [$inst getLocation] x y
   set nx [expr {($x + $cx) / 2}]
   set ny [expr {($y + $cy) / 2}]
-  if {abs($nx - $x) + abs($ny - $y) < 20 * [[ord::get_db_block] getDbUnitsPerMicron]} continue
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  if {abs($nx - $x) + abs($ny - $y) < 20 * $units} continue
   $inst setLocation $nx $ny
   $inst setPlacementStatus PLACED
-  set units [[ord::get_db_block] getDbUnitsPerMicron]
   dict set moved_drivers [$inst getName] [format "from (%.1f, %.1f) to (%.1f, %.1f) um, towards %d slow pins" \
     [expr {double($x) / $units}] [expr {double($y) / $units}] [expr {double($nx) / $units}] [expr {double($ny) / $units}] \
     [llength $slow]]

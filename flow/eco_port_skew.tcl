@@ -1,14 +1,14 @@
-# Port register skew mended by sizing leaf clock drivers
+# Port register skew mended by sizing the clock buffers of their branches
 #
 # Sign-off holds the clk registers on port paths within 0.5 ns of their mean at every corner (3% of the period, or
 # 500 ps with macros). Eco-7 had 76 of 664 over at slow, the earliest u_builder3.spare_data[11] at 2.059 ns against
 # a mean of 2.602 ns, after the tree stage had estimated every port register within 0.36 ns of the mean. The wire of
-# the routed tree makes the difference, so the mending is done here, on the extracted layout: the leaf driver of an
-# early port register steps down through the drive strengths of its own family, and that of a late one up, while
-# every register clock pin on the net stays under the clock slew margin of flow/eco_electrical.tcl and no port
-# register on it passes the mean by the target on the other side. Where the leaf driver has no further size, its
-# parent up the branch is tried. Sizing keeps each net's extracted wire, so the arrivals read here hold once the
-# driver is routed again; no clock net is split or added.
+# the routed tree makes the difference, so the mending is done here, on the extracted layout: the clock buffers of
+# the branch of a port register outside the target, leaf first and up to three levels, step down (early) or up
+# (late) through the drive strengths of their own family. A step stands only when the summed excess of all port
+# registers over the target falls and every clock pin that the buffer drives stays under the clock slew margin of
+# flow/eco_electrical.tcl. Sizing keeps each net's extracted wire, so the arrivals read here hold once the buffer is
+# routed again; no clock net is split or added.
 # The mean is that of every clk register, as the SDC's port budgets and sign-off take it: on the route-8 rebuild it
 # read 2.597 ns, and u_builder3.spare_data[11] -0.545 ns from it with 76 of 668 port registers over 0.5 ns, where
 # signoff-7 read 2.602 ns, 2.059 ns and 76 of 664 on eco-7 (runs/port_skew_probe.tcl, runs/eco_8.rst).
@@ -66,7 +66,7 @@ proc usmac_port_excess {arrivals mean} {
   return $excess
 }
 
-# Whether every register clock pin that a cell drives stays under the slew margin
+# Whether every clock pin that a cell drives stays under the slew margin
 proc usmac_drives_slew_fits {cell_name} {
   set net [get_nets -of_objects [get_pins -of_objects [get_cells $cell_name] -filter "direction == output"]]
   foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
