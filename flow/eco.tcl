@@ -78,7 +78,23 @@ repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering -skip_gat
 repair_timing -hold -hold_margin 0.1
 puts [format "after the repair: setup %.3f ns at slow, hold %.3f ns, with new nets unextracted" \
         [sta::worst_slack -max -corner slow] [sta::worst_slack -min]]
+# Cells that the repair left as they were are locked while detailed placement legalises the new, resized and moved
+# ones, so that their nets keep their routes. On eco-9 detailed placement shifted place41645, an sg13g2_buf_1 on a
+# 460 um net, by 12.5 um, and the net routed again came out at 309 fF where its first route had 182 fF.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts "ECO: [llength $locked] unchanged cells locked through detailed placement"
 check_placement -verbose
 
 # Wires of every net on a new, resized or moved cell, and of every net whose pins changed, are taken out, so that
