@@ -538,3 +538,14 @@ fast_1p32V_m40C. A dash means the stage did not produce the figure.
      - \-
      - fanout, register clock slew and port skew met; 1 capacitance pin (place41645, 320 fF); clk skew 1.573 ns, insertion 3.533 ns
      - eco_8.rst
+   * - eco-10
+     - 8518281 (48aba46 with the lock of unchanged cells; 866ce0c on the main line), ``make eco`` on the same route-8 rebuild
+     - ECO and extraction; hand-off checks; sign-off of electrical (full sign-off run not ended)
+     - +0.010
+     - \-
+     - 0.00
+     - +0.060 at fast
+     - \-
+     - \-
+     - 1 SRAM output over capacitance at sign-off (bank 7 A_DOUT[54], 64.96 fF against 64); the flow's extraction read none
+     - eco_8.rst

@@ -1,10 +1,11 @@
-==============
-Eco-8 and eco-9
-==============
+=======================
+Eco-8, eco-9 and eco-10
+=======================
 
-Two ECO rounds on the same routed layout, the route-8 rebuild of this session, each with
-electrical margins; eco-9 also mends the port register skew and moves two clock buffers.
-Eco-9 is the flow of the main line.
+Three ECO rounds on the same routed layout, the route-8 rebuild of this session, each with
+electrical margins; eco-9 also mends the port register skew and moves two clock buffers,
+and eco-10 is eco-9 with the unchanged cells locked through the ECO's detailed placement.
+Eco-10 is the flow of the main line; eco-9 is the last layout with a full sign-off run.
 
 Route-8 rebuilt
 ---------------
@@ -165,3 +166,31 @@ targets::
 
 The ``handoff`` target of that command stopped, since it reads sign-off's report, which did
 not exist yet; ``make handoff`` after signoff-9 then wrote every view and its manifest (ABSTRACT PASS; MODEL PASS at all three corners, 410 ports within 0.010 ns of the block). The IR maps of ``runs/eco_9_ir_VDD.png`` and ``runs/eco_9_ir_VSS.png`` are that run's ``ir/VDD.png`` and ``ir/VSS.png``, drawn by ``make handoff`` from signoff-9's drop files.
+
+Eco-10
+------
+
+``make eco`` on 8518281 (48aba46 with the cells that the repair leaves unchanged locked
+through the ECO's detailed placement), in a clone with a copy of the same route-8 rebuild,
+8 threads::
+
+   ECO: 80974 unchanged cells locked through detailed placement
+   ECO: 1475 nets to route again          (eco-9: 4191)
+   slow: setup WNS 0.010 ns, TNS 0.00 ns; hold WNS 0.112 ns
+   fast: hold WNS 0.060 ns
+   pins over the limit: slew 0, capacitance 0
+
+The ECO session's own figures (fanout copy, margins, moves, port skew) equal eco-9's.
+``make handoff-check`` and ``make handoff-copy`` in the clone gave ABSTRACT PASS and MODEL
+PASS at three corners (56231a8; 6b94acc on the main line). ``signoff run --only electrical
+-j 6`` on 56231a8::
+
+   FAIL  electrical   17 of 19 items passed, 437 s
+        fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_xbar.u_bank7.u_macro/A_DOUT[54] 64.96 fF (at most 64)
+        (the same pin in shift mode; FAIL because the clone's pending list had no electrical row)
+
+So the lock mends ``place41645``, and one SRAM output now lies 0.96 fF over its 64 fF, where
+the flow's extraction read it under. The ECO buffers an SRAM output only when it is over the
+limit before its route, and the margin pass keeps a macro pin as it is. A full sign-off run
+of eco-10 (``signoff run -j 8 --record`` on 56231a8) was started and had not ended when this
+record was committed; no figure of it is used.

@@ -18,7 +18,12 @@ free site.
 
 ## Targets
 
-The block is **not signed off**. The flow now builds eco-9: tree 8's route (route-8,
+The block is **not signed off**. The flow now builds eco-10 (eco-9 with the cells that
+the ECO leaves unchanged locked through its detailed placement, `make eco` on 8518281):
+its extraction reads setup +0.010 ns, hold +0.060 ns and no pin over a limit, and
+sign-off's electrical group (`signoff run --only electrical` on 56231a8) finds one SRAM
+output, bank 7's `A_DOUT[54]`, at 64.96 fF against 64 fF. Eco-10's full sign-off run had
+not ended when this was written, so the figures below are eco-9's. Eco-9 is tree 8's route (route-8,
 rebuilt from an empty build folder this round) and an ECO that adds electrical margins, a
 copy of the one clock buffer over the fanout limit, a move of two leaf clock buffers
 towards their slow register clock pins, and a sizing of builder 3's clock buffers for the
@@ -55,17 +60,18 @@ gives two layouts, eco-9's figure comes first.
 ## Release 1.0
 
 Release 1.0 has not been made. It needs a routed layout that signs off, or one that misses
-only on targets that three different attempts have missed. Eco-9 misses sign-off on one
-pin: `place41645`, an `sg13g2_buf_1` on a 460 um net, at 320 fF against 300 fF. Its first
+only on targets that three different attempts have missed. Eco-10 misses sign-off's
+electrical group on one SRAM output (64.96 fF against 64 fF), which the ECO buffers only
+when it is over the limit before its route. Eco-9 misses sign-off on one pin: `place41645`, an `sg13g2_buf_1` on a 460 um net, at 320 fF against 300 fF. Its first
 route had 182 fF; the ECO's detailed placement shifted the cell by 12.5 um, the net lost
 its wire and was routed again at 309 fF in the flow's extraction, after the ECO's margin
 pass had read the first route (`runs/eco_8.rst`). The project's own clock targets (skew,
 insertion, bank 2's early branch, the `cfg_clk` balance) stay missed as before.
 
 The hand-off views are built by `make handoff` from the final layout. The LEF and the three
-Liberty models in `handoff/` are eco-9's, built and checked by `make handoff-check` on
-48aba46 (ABSTRACT PASS; MODEL PASS at all three corners) and copied with
-`make handoff-copy` (d554d3f); the abstract came out equal to eco-7's. They describe a
+Liberty models in `handoff/` are eco-10's, built and checked by `make handoff-check` on
+8518281 (ABSTRACT PASS; MODEL PASS at all three corners) and committed in 6b94acc; the
+abstract came out equal to eco-7's and eco-9's. Signoff-9 ran with eco-9's models (d554d3f). They describe a
 layout that is not signed off. No `--release` run was made.
 
 ## What is closed and what is open
@@ -97,9 +103,12 @@ register, the correlation of global route with the extraction (`runs/rc_1.rst`),
 global-route repair's `rebuffer` chains (`runs/route_8.rst`) and the one-round ECO recipe.
 
 Open, each with its figure and cause in `signoff/pending` and `runs/`:
-- one pin over capacitance (`place41645`, 320 fF against 300 fF), `usmac:electrical`; the
-  next attempt locks the cells that the ECO leaves unchanged through its detailed
-  placement, so that their nets keep their first routes;
+- one pin over capacitance, `usmac:electrical`: on eco-10 bank 7's `A_DOUT[54]` at
+  64.96 fF against 64 fF; on eco-9 `place41645` at 320 fF against 300 fF, which eco-10's
+  lock of unchanged cells through the ECO's detailed placement mended; the next step is an
+  SRAM output buffer for outputs within the margin of their limit before the route;
+- eco-10's full sign-off run (started on 56231a8 in a clone) had not ended at this
+  landing; its flow extraction and electrical group are the only eco-10 figures here;
 - clock skew and insertion (1.573 and 3.533 ns against 0.6 and 3.0 ns), `clock_skew`;
 - bank 2's early branch (0.572 ns against 0.6 to 1.0 ns) and the `cfg_clk` balance
   (-0.172 ns against 0.1 ns), `early_macro_clock`;
