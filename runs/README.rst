@@ -539,7 +539,7 @@ fast_1p32V_m40C. A dash means the stage did not produce the figure.
      - fanout, register clock slew and port skew met; 1 capacitance pin (place41645, 320 fF); clk skew 1.573 ns, insertion 3.533 ns
      - eco_8.rst
    * - eco-10
-     - 8518281 (48aba46 with the lock of unchanged cells; 866ce0c on the main line), ``make eco`` on the same route-8 rebuild
+     - 866ce0c (48aba46 with the lock of unchanged cells), ``make eco`` in a clone on the same route-8 rebuild
      - ECO and extraction; hand-off checks; sign-off of electrical (full sign-off run not ended)
      - +0.010
      - \-

@@ -170,9 +170,9 @@ not exist yet; ``make handoff`` after signoff-9 then wrote every view and its ma
 Eco-10
 ------
 
-``make eco`` on 8518281 (48aba46 with the cells that the repair leaves unchanged locked
+``make eco`` with the flow of 866ce0c (48aba46 with the cells that the repair leaves unchanged locked
 through the ECO's detailed placement), in a clone with a copy of the same route-8 rebuild,
-8 threads::
+whose ECO scripts differ from 866ce0c only in comments, 8 threads::
 
    ECO: 80974 unchanged cells locked through detailed placement
    ECO: 1475 nets to route again          (eco-9: 4191)
@@ -182,8 +182,8 @@ through the ECO's detailed placement), in a clone with a copy of the same route-
 
 The ECO session's own figures (fanout copy, margins, moves, port skew) equal eco-9's.
 ``make handoff-check`` and ``make handoff-copy`` in the clone gave ABSTRACT PASS and MODEL
-PASS at three corners (56231a8; 6b94acc on the main line). ``signoff run --only electrical
--j 6`` on 56231a8::
+PASS at three corners (committed in 6b94acc). ``signoff run --only electrical -j 6`` in the
+clone, with those views::
 
    FAIL  electrical   17 of 19 items passed, 437 s
         fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_xbar.u_bank7.u_macro/A_DOUT[54] 64.96 fF (at most 64)
@@ -192,5 +192,5 @@ PASS at three corners (56231a8; 6b94acc on the main line). ``signoff run --only 
 So the lock mends ``place41645``, and one SRAM output now lies 0.96 fF over its 64 fF, where
 the flow's extraction read it under. The ECO buffers an SRAM output only when it is over the
 limit before its route, and the margin pass keeps a macro pin as it is. A full sign-off run
-of eco-10 (``signoff run -j 8 --record`` on 56231a8) was started and had not ended when this
+of eco-10 (``signoff run -j 8 --record`` in the clone) was started and had not ended when this
 record was committed; no figure of it is used.

@@ -19,9 +19,9 @@ free site.
 ## Targets
 
 The block is **not signed off**. The flow now builds eco-10 (eco-9 with the cells that
-the ECO leaves unchanged locked through its detailed placement, `make eco` on 8518281):
+the ECO leaves unchanged locked through its detailed placement, `make eco` with the flow of 866ce0c, run in a clone whose ECO scripts differ from it only in comments):
 its extraction reads setup +0.010 ns, hold +0.060 ns and no pin over a limit, and
-sign-off's electrical group (`signoff run --only electrical` on 56231a8) finds one SRAM
+sign-off's electrical group (`signoff run --only electrical` with the eco-10 views of 6b94acc) finds one SRAM
 output, bank 7's `A_DOUT[54]`, at 64.96 fF against 64 fF. Eco-10's full sign-off run had
 not ended when this was written, so the figures below are eco-9's. Eco-9 is tree 8's route (route-8,
 rebuilt from an empty build folder this round) and an ECO that adds electrical margins, a
@@ -69,8 +69,8 @@ pass had read the first route (`runs/eco_8.rst`). The project's own clock target
 insertion, bank 2's early branch, the `cfg_clk` balance) stay missed as before.
 
 The hand-off views are built by `make handoff` from the final layout. The LEF and the three
-Liberty models in `handoff/` are eco-10's, built and checked by `make handoff-check` on
-8518281 (ABSTRACT PASS; MODEL PASS at all three corners) and committed in 6b94acc; the
+Liberty models in `handoff/` are eco-10's, built and checked by `make handoff-check` in that
+clone (ABSTRACT PASS; MODEL PASS at all three corners) and committed in 6b94acc; the
 abstract came out equal to eco-7's and eco-9's. Signoff-9 ran with eco-9's models (d554d3f). They describe a
 layout that is not signed off. No `--release` run was made.
 
@@ -107,7 +107,7 @@ Open, each with its figure and cause in `signoff/pending` and `runs/`:
   64.96 fF against 64 fF; on eco-9 `place41645` at 320 fF against 300 fF, which eco-10's
   lock of unchanged cells through the ECO's detailed placement mended; the next step is an
   SRAM output buffer for outputs within the margin of their limit before the route;
-- eco-10's full sign-off run (started on 56231a8 in a clone) had not ended at this
+- eco-10's full sign-off run (started in that clone) had not ended at this
   landing; its flow extraction and electrical group are the only eco-10 figures here;
 - clock skew and insertion (1.573 and 3.533 ns against 0.6 and 3.0 ns), `clock_skew`;
 - bank 2's early branch (0.572 ns against 0.6 to 1.0 ns) and the `cfg_clk` balance
