@@ -54,11 +54,11 @@ global_route -start_incremental
 # repaired by sizing and pin swaps alone, which route-6's third round timed to 10 ps. Only the hold buffers and the
 # electrical repair's few buffers are new.
 # The clock tree is left as routed: eco-3 split and buffered clock nets here, and its new clock wires, timed without
-# wire, moved clock arrivals by up to 0.8 ns once routed (runs/eco_3.rst). Clock cells are resized or moved here, not
-# added: drivers of slow register clock pins are sized up or moved towards those pins, and leaf drivers of port
+# wire, moved clock arrivals by up to 0.8 ns once routed (runs/eco_3.rst). Clock cells are mostly resized or moved
+# here: drivers of slow register clock pins are sized up or moved towards those pins, and clock buffers of port
 # registers far from their mean sized down or up. The one clock cell added is a copy of a clock buffer over the
-# fanout limit of 8: eco-7's clk_split_1_0_1_1 took two clock gates
-# from the tree stage's branch balance after its fanout copies, and ended at 10 loads. It gets a copy beside itself
+# fanout limit of 8: eco-7's clk_split_1_0_1_1 took two clock gates from the tree stage's branch balance after its
+# fanout copies, and ended at 10 loads. It gets a copy beside itself
 # on its own input net for the loads over 8, as the tree stage does, so that the new net runs where the old wire to
 # those loads ran. A guard on the branch balance in the tree stage instead (dae4dae) changed the global-route repair
 # so far that the route gate stopped it at -0.745 ns.
