@@ -85,14 +85,17 @@ for {set round 0} {$round < 4} {incr round} {
 # The nets that the ECO routes again come out longer than their extracted wire: eco-7's place41645, an sg13g2_buf_1
 # under its 300 fF before the ECO, ended at 320 fF. A driver over 87% of its own Liberty limit at slow (261 fF on
 # sg13g2_buf_1) is sized up in the same way, and a pin already on the strongest cell of its family keeps it: it is
-# listed, never split. A design-wide limit of zero lists every driver with its load; the limits come from the slow
-# Liberty files, and the design-wide limit is lifted again afterwards, above every Liberty limit of the kit.
+# listed, never split. An SRAM data output over 87% of its 64 fF gets the buffer of the loads split below, as one over
+# the limit does: eco-10 left bank 7's A_DOUT[54] under the limit in the flow's extraction and at 64.96 fF in
+# sign-off's. The SRAM Liberty files give the limit on the bus (A_DOUT), and each bit takes it. A design-wide limit of
+# zero lists every driver with its load; the limits come from the slow Liberty files, and the design-wide limit is
+# lifted again afterwards, above every Liberty limit of the kit.
 set margin_clock_slew 0.175
 set margin_capacitance 0.87
 set margin_resized {}
 set margin_kept {}
 proc usmac_margin_size_up {pin_name reason} {
-  upvar margin_resized resized margin_kept kept
+  upvar margin_resized resized margin_kept kept electrical_stuck stuck
   set pin [get_pins -quiet $pin_name]
   if {$pin eq ""} return
   if {[get_property $pin direction] ne "output"} {
@@ -101,8 +104,15 @@ proc usmac_margin_size_up {pin_name reason} {
   }
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
   if {[dict exists $resized [$inst getName]]} return
+  if {[[$inst getMaster] isBlock]} {
+    # an SRAM output near its limit gets the buffer beside the macro's pin edge below, as one over it does
+    if {![dict exists $stuck [get_full_name $pin]]} {
+      dict set stuck [get_full_name $pin] "[[$inst getMaster] getName] ($reason)"
+    }
+    return
+  }
   set stronger [usmac_stronger_master [$inst getMaster]]
-  if {$stronger eq "NULL" || [[$inst getMaster] isBlock]} {
+  if {$stronger eq "NULL"} {
     dict set kept [get_full_name $pin] "[[$inst getMaster] getName] ($reason)"
     return
   }
@@ -131,7 +141,7 @@ proc usmac_liberty_capacitance_limits {files} {
         set default $value
       } elseif {[regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> cell]} {
         set pin ""
-      } elseif {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} {
+      } elseif {[regexp {^\s*(?:pin|bus)\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} {
         if {$cell ne "" && $default ne ""} { dict set limits $cell/$pin $default }
       } elseif {$pin ne "" && [regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} {
         dict set limits $cell/$pin $value
@@ -142,8 +152,10 @@ proc usmac_liberty_capacitance_limits {files} {
   return $limits
 }
 set capacitance_limits [usmac_liberty_capacitance_limits $::env(SLOW_LIB_FILES)]
-if {![dict exists $capacitance_limits sg13g2_buf_1/X]} {
-  error "no capacitance limit of sg13g2_buf_1/X read from the slow Liberty files"
+foreach key {sg13g2_buf_1/X RM_IHPSG13_1P_512x64_c2_bm_bist/A_DOUT} {
+  if {![dict exists $capacitance_limits $key]} {
+    error "no capacitance limit of $key read from the slow Liberty files"
+  }
 }
 set_max_capacitance 0.0 [current_design]
 sta::redirect_string_begin
@@ -159,6 +171,10 @@ foreach line [split $text "\n"] {
   set pin [get_pins -quiet [lindex $line 0]]
   if {$pin eq ""} continue
   set key [get_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]/[get_property $pin lib_pin_name]
+  if {![dict exists $capacitance_limits $key]} {
+    # a bit of a bus, such as an SRAM's A_DOUT[54], takes the limit of the bus
+    regsub {\[[0-9]+\]$} $key "" key
+  }
   if {![dict exists $capacitance_limits $key]} {
     incr unknown_limits
     continue
@@ -211,9 +227,10 @@ foreach pin_name $slow_clock_pins {
 dict for {name move} $moved_drivers { puts "  moved $name $move" }
 
 # Loads split
-# An SRAM data output allows 64 fF. One over it gets a buffer just outside the macro's pin edge, which takes over
-# the long wire to the capture register. A cell already the strongest of its family has its loads cut in two, and
-# each half gets a buffer at its centre, so that the driver keeps only the wire to the two buffers.
+# An SRAM data output allows 64 fF. One over it, or over the margin above, gets a buffer just outside the macro's pin
+# edge, which takes over the long wire to the capture register. A cell already the strongest of its family has its
+# loads cut in two, and each half gets a buffer at its centre, so that the driver keeps only the wire to the two
+# buffers.
 set buffered 0
 set split 0
 dict for {pin_name master} $electrical_stuck {
