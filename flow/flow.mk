@@ -37,6 +37,9 @@ $(FLOW_STAMPS)/route.hash: $(FLOW_STAMPS)/cts.hash flow-force
 $(FLOW_STAMPS)/eco.hash: $(FLOW_STAMPS)/route.hash flow-force
 	$(call stage_hash,ECO,flow/corners.tcl flow/layer_rc.tcl flow/eco.tcl flow/clock_local.tcl flow/eco_electrical.tcl flow/eco_port_skew.tcl flow/pin_groups.tcl flow/netlist_edit.tcl)
 
+$(FLOW_STAMPS)/fix.hash: $(FLOW_STAMPS)/eco.hash flow-force
+	$(call stage_hash,Fix,flow/corners.tcl flow/layer_rc.tcl flow/eco_fix.tcl flow/fastroute.tcl)
+
 $(FLOW_STAMPS)/extract.hash: flow-force
 	$(call stage_hash,Floorplan,flow/corners.tcl flow/extract.tcl)
 
@@ -82,7 +85,8 @@ $(FLOW_RESULTS)/6_final_slow.spef $(FLOW_RESULTS)/6_final_fast.spef &: $(FLOW_ST
 
 # Timing ECO on the routed database, on the extraction at sign-off's corners, finished as the flow variant eco
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/usmac/eco
-FINAL_RESULTS = $(ECO_RESULTS)
+FIX_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/usmac/fix
+FINAL_RESULTS = $(FIX_RESULTS)
 
 $(ECO_RESULTS)/6_1_fill.odb: $(FLOW_STAMPS)/eco.hash $(FLOW_RESULTS)/6_final_slow.spef $(FLOW_RESULTS)/6_final_fast.spef
 	mkdir -p $(@D)
@@ -97,6 +101,20 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 $(ECO_RESULTS)/6_final_slow.spef $(ECO_RESULTS)/6_final_fast.spef &: $(FLOW_STAMPS)/extract.hash $(ECO_RESULTS)/6_final.gds
 	$(call extract_corners,eco,$(ECO_RESULTS))
 
+# The last pins over an electrical limit in the ECO's extraction, sized up, finished as the flow variant fix
+$(FIX_RESULTS)/6_1_fill.odb: $(FLOW_STAMPS)/fix.hash $(ECO_RESULTS)/6_final_slow.spef $(ECO_RESULTS)/6_final_fast.spef
+	mkdir -p $(@D)
+	rm -f $@
+	ECO_START_DB=$(ECO_RESULTS)/6_final.odb ECO_SPEF_STEM=$(ECO_RESULTS)/6_final \
+	  $(ORFS) FLOW_VARIANT=fix run RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=7_fix
+	test -f $@
+
+$(FIX_RESULTS)/6_final.gds: $(FIX_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=fix do-6_report do-gds
+
+$(FIX_RESULTS)/6_final_slow.spef $(FIX_RESULTS)/6_final_fast.spef &: $(FLOW_STAMPS)/extract.hash $(FIX_RESULTS)/6_final.gds
+	$(call extract_corners,fix,$(FIX_RESULTS))
+
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb
@@ -104,7 +122,7 @@ cts: $(FLOW_RESULTS)/4_cts.odb
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 route: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_RESULTS)/6_final.gds
-eco: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final_slow.spef
+eco: $(FIX_RESULTS)/6_final.gds $(FIX_RESULTS)/6_final_slow.spef
 
 # Placed views for the floorplan check and the picture
 FLOW_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \

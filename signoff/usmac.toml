@@ -9,9 +9,9 @@ related_clocks = [["clk", "cfg_clk"]]
 [limits]
 size_ratio = 1.16
 
-# The layout is the ECO's by default; -D layout=base signs off the routed layout before it.
+# The layout is the fix stage after the ECO by default; -D layout=eco or -D layout=base signs off a layout before it.
 [vars]
-layout = "eco"
+layout = "fix"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/usmac/base/1_2_yosys.v"
