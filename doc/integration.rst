@@ -11,20 +11,13 @@ Metal5 and TopMetal1. TopMetal2 belongs to the chip, which feeds the block
 through five taps per rail. The port protocols, the register map and the
 reset behaviour are specified in the Dervio-USMAC Interface document.
 
-Figures marked (eco-5) come from route-7 after its ECO (layout eco, flow of
-commit e27a066, RTL of 2f8dc3b), and from its full sign-off run signoff-6
-(``runs/eco_5.rst``). Eco-5 is the layout that the views in ``handoff/``
-describe. It is not signed off: setup and hold are met at every corner, and the
-tree builder's root buffers (fanout), the register clock slew and the project's
-clock targets stay open (see Open items). The flow has since moved to tree 8,
-whose layout eco-7 (commit a2fa52c, ``runs/eco_7.rst``) has had the flow's
-extraction, the own clock and scan checks and a full sign-off run (signoff-7),
-but no hand-off views yet; where this document gives eco-5's figures, eco-7's
-differ.
-Figures marked (route-6) come from the layout of the previous RTL (route-6
-after its third ECO round, commit eb1180c) and figures marked (eco-1) from the
-one before it (commit 0b09717). Neither has been measured again on route-7: the
-model optimism table, the clock table and the budget example below.
+Figures marked (fix-1) come from the final layout: tree 8's route (route-8),
+its ECO eco-11 and the fix stage fix-1 after it (layout ``fix``, flow of
+commit cba8046, RTL of 2f8dc3b, ``runs/eco_11.rst``), with its sign-off run
+signoff-11 (``make signoff`` on commit 0258bd0). The views in ``handoff/``
+describe that layout. The clock targets of the specification that sign-off
+does not judge (skew, insertion, the early macro branch and the ``cfg_clk``
+balance) stay open on it; see Open items.
 
 Pins
 ====
@@ -145,19 +138,19 @@ the taps.
      - Block drop at 1.25 times
      - Left for the chip
    * - VDD
-     - 7.07 mV (0.59%) (eco-5)
-     - 8.84 mV
-     - 15.16 mV
+     - 7.08 mV (0.59%) (fix-1)
+     - 8.85 mV
+     - 15.15 mV
    * - VSS
-     - 15.04 mV (1.25%) (eco-5)
-     - 18.80 mV
-     - 5.20 mV
+     - 15.50 mV (1.29%) (fix-1)
+     - 19.38 mV
+     - 4.62 mV
 
-The virus power is 131.7 mW at typ_1p20V_25C (eco-5), so each rail carries
-about 110 mA, or 137 mA at 1.25 times. The worst VSS point is a clock buffer
-near the middle of the die (x = 1,581 um, y = 945 um), and the worst VDD point
-lies in builder 0's clock tree in the south (x = 1,734 um, y = 419 um), so the
-chip should keep its own VSS drop small.
+The virus power is 135.7 mW at typ_1p20V_25C (fix-1), so each rail carries
+about 113 mA, or 141 mA at 1.25 times. The worst VSS point is a clock buffer
+near the middle of the die (x = 1,583 um, y = 945 um), and the worst VDD point
+is a buffer in the south-east quarter (x = 2,073 um, y = 503 um), so the chip
+should keep its own VSS drop small.
 
 Clocks
 ======
@@ -204,24 +197,27 @@ not the earliest sink.
      - ``cfg_clk`` register mean
      - ``cfg_clk`` in the model (min to max)
    * - slow
-     - 3.496 ns
-     - 2.835 to 4.150 ns
-     - 2.687 ns
-     - 2.646 to 2.722 ns
+     - 2.500 ns
+     - 1.605 to 3.651 ns
+     - 2.349 ns
+     - 2.115 to 2.707 ns
    * - typical
-     - 2.263 ns
-     - 1.887 to 2.664 ns
-     - 1.743 ns
-     - 1.715 to 1.768 ns
+     - 1.603 ns
+     - 1.046 to 2.519 ns
+     - 1.520 ns
+     - 1.367 to 1.754 ns
    * - fast
-     - 1.580 ns
-     - 1.281 to 1.858 ns
-     - 1.218 ns
-     - 1.198 to 1.236 ns
+     - 1.090 ns
+     - 0.695 to 1.825 ns
+     - 1.051 ns
+     - 0.942 to 1.222 ns
 
-All figures in this table are (eco-1), without derates, and the model
-figures are for a rising edge. Note that ``cfg_clk`` reaches its registers
-about 0.8 ns before ``clk`` at the slow corner, which is one of the open items
+All figures in this table are (fix-1), without derates: the register means
+from the port sessions of ``make handoff-check`` and the model figures from
+the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the committed
+models, for a rising edge. Note that ``cfg_clk`` reaches its registers about
+0.15 ns before ``clk`` at the slow corner on the mean, and its crossing
+registers 0.175 ns before the ``clk`` ones, which is one of the open items
 below.
 
 Resets
@@ -336,11 +332,12 @@ the block. The minimum delay is 0 ns. The ports are timed with an
 With the timing models, a budget B at a corner whose register mean is L
 becomes an input delay of L + B (at least L) and an output delay of B - L
 (at least -L) against the clock edge at the block's pins. For example,
-``host_tvalid`` at the slow corner gets an input delay of 3.496 + 3.7 =
-7.196 ns. The chip must time the models with propagated clocks, because the
+``host_tvalid`` at the slow corner gets an input delay of 2.500 + 3.7 =
+6.200 ns (fix-1). The chip must time the models with propagated clocks, because the
 block's insertion is in their clock tree arcs. With ideal clocks OpenSTA
 applies those arcs differently, and ``host_tvalid`` then showed -1.38 ns of
-setup slack at the slow corner against the block's 1.46 ns.
+setup slack at the slow corner against the block's 1.46 ns (eco-1, not
+measured again).
 
 The timing models leave out the block's 5% derates and the clock
 uncertainty, because ``write_timing_model`` does. At the inputs, where the
@@ -353,42 +350,49 @@ which sign-off has checked with the derates.
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - Ports, slow corner (route-6)
+   * - Ports, slow corner (fix-1)
      - Model optimism, setup
      - Model optimism, hold
      - Block's worst slack with derates (setup, hold)
    * - ``host_*`` inputs
-     - 0.346 ns
-     - 0.292 ns
-     - 0.993 ns, 0.245 ns
+     - 0.377 ns
+     - 0.308 ns
+     - 1.119 ns, 0.365 ns
    * - ``grant_*`` inputs
-     - 0.345 ns
+     - 0.347 ns
      - 0.333 ns
-     - 2.161 ns, -0.067 ns
+     - 1.423 ns, 0.160 ns
    * - ``timebase`` inputs
-     - 0.356 ns
-     - 0.369 ns
-     - 1.055 ns, 0.023 ns
+     - 0.365 ns
+     - 0.347 ns
+     - 1.451 ns, 0.255 ns
    * - ``burstN_ready`` inputs
-     - 0.338 ns
-     - 0.273 ns
-     - 1.011 ns, 0.425 ns
+     - 0.345 ns
+     - 0.285 ns
+     - 0.784 ns, 0.204 ns
    * - ``axil_*`` inputs
-     - 0.575 ns
-     - 0.356 ns
-     - 2.182 ns, 0.182 ns
+     - 0.562 ns
+     - 0.359 ns
+     - 1.589 ns, 0.095 ns
+   * - ``scan_in`` (functional budget)
+     - 0.386 ns
+     - 0.370 ns
+     - 2.601 ns, 0.221 ns
    * - all outputs
-     - 0.129 ns
-     - 0.117 ns
-     - 1.884 ns, 0.507 ns
+     - 0.153 ns
+     - 0.144 ns
+     - 1.731 ns, 0.638 ns
 
-The block's own slack here is measured from the constraints without
-``set_driving_cell``, as the models are written, so the inputs see ideal
-transitions. At the fast corner the hold optimism is at most 0.158 ns, and
-the block's worst hold slack with derates at a budgeted input is -0.070 ns
-(``grant_*``), where sign-off, with the driving cell, finds no hold miss at a
-port. A chip path that gives such an input a sharp edge and less than its
-budget of external delay will miss hold inside the block.
+The figures are the largest difference, per group, between each port's
+slack without and with the derates, and the worst slack with them, from the
+port sessions of ``make handoff-check`` on fix-1. The block's own slack here
+is measured from the constraints without ``set_driving_cell``, as the models
+are written, so the inputs see ideal transitions. At the fast corner the hold
+optimism is at most 0.150 ns, and the block's worst hold slack with derates
+at a budgeted input is -0.004 ns (``scan_in``, functional budget) and
++0.004 ns (``axil_*``), where sign-off, with the driving cell, finds no hold
+miss at a port. A chip path that gives such an input a sharp edge and less
+than its budget of external delay can miss hold inside the block.
 
 Scan and test
 =============
@@ -474,14 +478,14 @@ compare them with the built ones.
      - the step fails unless sign-off read this database and this commit's
        bench and RTL
 
-The views in the repository today were built from the eco-5 layout by
-``make signoff`` on commit e27a066 and copied with ``make handoff-copy``, with
-its sign-off run signoff-6 as the source of ``ir/``. The abstract is unchanged from eco-1's, since the outline, pins and
-taps are. The abstract check passed all ten taps, and the model checks passed
-all 410 budgeted ports at every corner, the worst within 0.0055 ns (slow),
-0.0052 ns (typical) and 0.0052 ns (fast). The SRAM views of the kit have their
-fast corner at -55 C
-and the cells at -40 C, so the fast model pairs the two.
+The views in the repository today were built from the fix-1 layout by
+``make handoff-check`` and copied with ``make handoff-copy`` (commit 9d427a8);
+``make signoff`` on commit 0258bd0 rebuilt them equal, and its sign-off run
+signoff-11 is the source of ``ir/``. The abstract is unchanged from eco-1's,
+since the outline, pins and taps are. The abstract check passed all ten taps,
+and the model checks passed all 410 budgeted ports at every corner, the worst
+within 0.0051 to 0.0054 ns. The SRAM views of the kit have their fast corner
+at -55 C and the cells at -40 C, so the fast model pairs the two.
 
 The IR figures come from the bench run ``+test=workload`` (all four channels
 fill maximum grants back to back, the host offers a beat every cycle and the
@@ -489,35 +493,29 @@ payload is random) on the final netlist, with ``+verilator+seed+1``, at
 8.138 ns. Power is taken over the sustained window of the run, 37,707 to
 171,040 ns (30,515 ``clk`` cycles, without the fill and drain), at
 typ_1p20V_25C, which is the only corner at which sign-off reports power. The
-bench and RTL are those of commit e27a066 (RTL of 2f8dc3b).
+bench is that of commit 0258bd0 and the RTL that of 2f8dc3b.
 
 Open items
 ==========
 
-The block is not signed off. These items stand against the current layout,
-and each is also listed with its cause in ``signoff/pending``.
+Sign-off passes on fix-1 (signoff-11), so every check that the command makes
+is met. These items of the specification, which the project's own checks
+judge, stand against the layout, each with its cause in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Item
-     - Figure (eco-5, signoff-6)
-   * - setup and hold
-     - met: +0.029 ns of setup at slow and +0.054 ns of hold at fast, in both
-       modes
-   * - slew, capacitance and fanout
-     - no pin over slew or capacitance; 75 clock buffers (the tree builder's
-       root below each tap) drive 16 loads against 8
-   * - clock slew
-     - 164 register clock pins over 150 ps at typical, worst 560 ps
+     - Figure (fix-1, ``make clock-check`` in signoff-11's ``make signoff``)
    * - clock skew and insertion
-     - 1.074 ns skew and 3.201 ns insertion on ``clk`` against 0.6 and
-       3.0 ns; ``cfg_clk`` 0.329 ns and 2.488 ns
+     - 1.584 ns skew and 3.544 ns insertion on ``clk`` against 0.6 and
+       3.0 ns; ``cfg_clk`` 0.570 ns and 2.665 ns, within both
    * - early macro branch and ``cfg_clk`` balance
-     - banks and link RAM 0.695 to 0.921 ns ahead of the register mean and in
-       their window; the flow table 0.588 ns against 0.6 ns; the ``cfg_clk``
-       crossing registers 0.223 ns ahead of the ``clk`` ones against 0.1 ns
+     - the flow table, the link RAM and six banks 0.644 to 0.869 ns ahead of
+       the register mean and in their window; bank 1 0.555 ns and bank 2
+       0.575 ns against 0.6 ns; the ``cfg_clk`` crossing registers 0.175 ns
+       ahead of the ``clk`` ones against 0.1 ns
    * - timing models without derates
-     - up to 0.575 ns of setup and 0.369 ns of hold optimism at the inputs,
-       slow corner (route-6, not measured again)
+     - up to 0.562 ns of setup and 0.370 ns of hold optimism at the inputs,
+       slow corner (Port budgets)

@@ -549,3 +549,36 @@ fast_1p32V_m40C. A dash means the stage did not produce the figure.
      - \-
      - 1 SRAM output over capacitance at sign-off (bank 7 A_DOUT[54], 64.96 fF against 64); the flow's extraction read none
      - eco_8.rst
+   * - eco-11
+     - 48d7fda (SRAM outputs buffered within the margin), ``make eco`` on the route-8 rebuild
+     - ECO and extraction
+     - +0.010
+     - \-
+     - 0.00
+     - +0.059 at fast
+     - \-
+     - \-
+     - 1 pin over capacitance in the flow's extraction (``u_xbar.u_bank0.read_data[32]``, 317 fF against 300)
+     - eco_11.rst
+   * - fix-1
+     - cba8046 (fix stage after the ECO), ``make eco``; views 9d427a8
+     - fix stage and extraction; hand-off checks
+     - +0.010
+     - +0.0105 (signoff-10, signoff-11)
+     - 0.00
+     - +0.0595 at fast (sign-off)
+     - \-
+     - clean
+     - no pin over a limit; SIGNOFF FAIL on 9d427a8 (signoff-10) only because the ``usmac:electrical`` row had nothing under it; SIGNOFF PASS on 0258bd0 (signoff-11)
+     - eco_11.rst
+   * - release-1
+     - 0258bd0, ``signoff run signoff/usmac.toml --release -j 6`` on fix-1
+     - release bars
+     - \-
+     - +0.0105
+     - 0.00
+     - +0.0595 at fast
+     - \-
+     - clean (main rules; the kit's extra rules left out at a release of over 10,000 cells)
+     - SIGNOFF PASS, 31 passed; record 21 of 21 items passed against runs/signoff.csv as signoff-10 wrote it
+     - eco_11.rst

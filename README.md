@@ -9,116 +9,117 @@ burst ports to the upstream PHY. It is one flat block, `usmac`, in IHP SG13G2 at
 
 ![Routed layout](doc/usmac_layout.png)
 
-Routed layout of eco-9, the ECO of tree 8's route (flow of commit 48aba46, RTL of
-2f8dc3b, `make doc-image` on that layout): banks in two mirrored columns facing their pin
-channels, grant tables along the north edge, the flow table above the link RAM in the
-centre strip, the crossbar below them, and the builders with all stream and burst pins
-along the south edge. The picture shows the cell area filled, since fill cells cover every
-free site.
+Routed layout of fix-1, the signed-off layout (tree 8's route, its ECO eco-11 and the fix
+stage; flow of commit cba8046, RTL of 2f8dc3b; `make doc-image` on that layout at commit
+0258bd0): banks in two mirrored columns facing their pin channels, grant tables along the
+north edge, the flow table above the link RAM in the centre strip, the crossbar below them,
+and the builders with all stream and burst pins along the south edge. The picture shows
+the cell area filled, since fill cells cover every free site. The IR maps of signoff-11 are
+`runs/fix_1_ir_VDD.png` and `runs/fix_1_ir_VSS.png`.
 
 ## Targets
 
-The block is **not signed off**. The flow now builds eco-10 (eco-9 with the cells that
-the ECO leaves unchanged locked through its detailed placement, `make eco` with the flow of 866ce0c, run in a clone whose ECO scripts differ from it only in comments):
-its extraction reads setup +0.010 ns, hold +0.060 ns and no pin over a limit, and
-sign-off's electrical group (`signoff run --only electrical` with the eco-10 views of 6b94acc) finds one SRAM
-output, bank 7's `A_DOUT[54]`, at 64.96 fF against 64 fF. Eco-10's full sign-off run had
-not ended when this was written, so the figures below are eco-9's. Eco-9 is tree 8's route (route-8,
-rebuilt from an empty build folder this round) and an ECO that adds electrical margins, a
-copy of the one clock buffer over the fanout limit, a move of two leaf clock buffers
-towards their slow register clock pins, and a sizing of builder 3's clock buffers for the
-skew of the registers behind the ports (`make eco` on commit 48aba46, `runs/eco_8.rst`).
-Its sign-off run, signoff-9 (`signoff run signoff/usmac.toml -j 8 --record` on d554d3f,
-with eco-9's hand-off views), gives SIGNOFF OPEN: 29 checks pass, and only electrical stays open, on its pending row (one pin over capacitance). `make xcheck`, `make scan-check-final` and the hand-off checks pass on eco-9; `make clock-check` fails on the project's own clock targets, as on every layout before. Each row names its run; where a row
-gives two layouts, eco-9's figure comes first.
+usmac is **signed off**: `make signoff` on commit 0258bd0 (run signoff-11) gives
+SIGNOFF PASS on the layout fix-1, with every check of the `signoff` command passed or not
+applicable. Fix-1 is tree 8's route (route-8), its ECO eco-11 and a fix stage after it
+(`make eco` with the flow of cba8046, `runs/eco_11.rst`). The project's own clock targets
+of the specification are not met on it: `make clock-check` fails on clock skew, insertion,
+two banks' early branch and the `cfg_clk` balance, which sign-off does not judge, and
+`make signoff` therefore exits with an error after its own checks (see What is closed and
+what is open). Each row names its run; where a row gives two layouts, fix-1's figure comes
+first.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, workload run | 8.0 bytes/cycle | 8.000 | signoff-9 |
-| Dispatch to first burst word, without contention | 12 cycles | 10 in the latency run (signoff-9); 11 behind one zero-length grant (`make sim` at b853286) | signoff-9, `make sim` |
-| Bench runs, RTL | all pass | 16 of 16 items (twelve runs) | signoff-9 |
-| Line and branch coverage | 90% | 99.856% and 99.323% | signoff-9 |
-| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, all 20 control mutants; the three survivors are listed in `runs/bench_mutants.rst` | signoff-9 |
-| Bench runs, synthesised and final netlists | all pass | 24 of 24 items | signoff-9 |
+| Throughput, workload run | 8.0 bytes/cycle | 8.000 | signoff-11 |
+| Dispatch to first burst word, without contention | 12 cycles | 10 in the latency run (signoff-11); 11 behind one zero-length grant (`make sim` at b853286) | signoff-11, `make sim` |
+| Bench runs, RTL | all pass | 16 of 16 items (twelve runs) | signoff-11 |
+| Line and branch coverage | 90% | 99.856% and 99.323% | signoff-11 |
+| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, all 20 control mutants; the three survivors are listed in `runs/bench_mutants.rst` | signoff-11 |
+| Bench runs, synthesised and final netlists | all pass | 24 of 24 items | signoff-11 |
 | Logic cells | 32,000 planned (corrected to 49,500) | 52,839 (112,904 synthesised standard cells less 60,065 synthesis buffers; 14 macros besides) | synthesis of route-7 and route-8 (the same RTL and synthesis) |
-| Outline | 1.6:1 at 50% starting utilisation, frozen | 3026.66 x 1891.66 um (5.725 mm2), 1.6:1 | signoff-9 |
+| Outline | 1.6:1 at 50% starting utilisation, frozen | 3026.66 x 1891.66 um (5.725 mm2), 1.6:1 | signoff-11 |
 | Global-route overflow | 0 | 0 | route-8 |
-| Setup at slow, both modes | 0 ns | eco-9: met, +0.0124 ns (the flow's extraction +0.012 ns); eco-7: +0.005 ns | signoff-9, signoff-7 |
-| Hold at slow, typical and fast, both modes | 0 ns | eco-9: met, +0.0561 ns at fast (the flow's extraction +0.056 ns); eco-7: +0.065 ns | signoff-9, signoff-7 |
-| Slew, capacitance, fanout | Liberty and SDC limits | eco-9: no pin over slew or fanout; 1 pin over capacitance (`place41645`, 320 fF against 300). Eco-7: the same pin at 320 fF and 1 clock buffer at fanout 10 | signoff-9, signoff-7 |
-| Static IR drop at the virus power | 1.6% (19.2 mV) | eco-9: 0.59% (7.08 mV) VDD, 1.30% (15.5 mV) VSS at 135.7 mW; eco-7: 0.59% VDD, 1.29% VSS at 135.8 mW | signoff-9, signoff-7 |
-| Clock skew, insertion | 0.6 ns, 3.0 ns | eco-9: 1.573 ns, 3.533 ns; eco-7: 1.539 ns, 3.511 ns | `make clock-check` on each |
-| Skew of the registers behind the ports | 0.5 ns | eco-9: met (sign-off's clocks group passes); eco-7: 0.544 ns (76 of 664 over) | signoff-9, signoff-7 |
-| Early macro clock | 0.6 to 1.0 ns ahead of the register mean | eco-9: flow table, link RAM and seven banks 0.609 to 0.874 ns, bank 2 0.572 ns; eco-7: bank 2 0.577 ns | `make clock-check` |
-| `cfg_clk` balanced to `clk` at the crossing registers | within 0.1 ns | eco-9: -0.172 ns; eco-7: -0.169 ns | the same |
-| Register clock slew | 150 ps at typical | eco-9: met (sign-off's clocks group passes); eco-7: 9 pins over, worst 164.5 ps | signoff-9, signoff-7 |
-| Fill loop in one cycle | a word in every cycle that one is due | no bench run failed, so the assertion fired in none of the twelve runs | signoff-9 |
-| Scan shift through every chain | 16 chains shift | SCAN PASS on eco-9 and on eco-7 | `make scan-check-final` |
-| No unknown control output after reset | none | XCHECK PASS | `make xcheck` on d554d3f (the RTL is unchanged since signoff-6) |
-| DRC, LVS, antennas, equivalence, rtl check | clean | all pass on eco-9 and on eco-7 (DRC on the kit's main rules) | signoff-9, signoff-7 |
+| Setup at slow, both modes | 0 ns | fix-1: met, +0.0105 ns (the flow's extraction +0.010 ns); eco-9: +0.0124 ns | signoff-11, signoff-9 |
+| Hold at slow, typical and fast, both modes | 0 ns | fix-1: met, +0.0595 ns at fast (the flow's extraction +0.059 ns); eco-9: +0.0561 ns | signoff-11, signoff-9 |
+| Slew, capacitance, fanout | Liberty and SDC limits | fix-1: no pin over any limit. Eco-9: 1 pin over capacitance (`place41645`, 320 fF against 300) | signoff-11, signoff-9 |
+| Static IR drop at the virus power | 1.6% (19.2 mV) | fix-1: 0.59% (7.08 mV) VDD, 1.29% (15.5 mV) VSS at 135.7 mW; eco-9: 0.59% VDD, 1.30% VSS at 135.7 mW | signoff-11, signoff-9 |
+| Clock skew, insertion | 0.6 ns, 3.0 ns | fix-1: 1.584 ns, 3.544 ns; eco-9: 1.573 ns, 3.533 ns | `make clock-check` on each |
+| Skew of the registers behind the ports | 0.5 ns | fix-1: met (sign-off's clocks group passes); eco-7: 0.544 ns (76 of 664 over) | signoff-11, signoff-7 |
+| Early macro clock | 0.6 to 1.0 ns ahead of the register mean | fix-1: flow table, link RAM and six banks 0.644 to 0.869 ns, bank 1 0.555 ns, bank 2 0.575 ns; eco-9: bank 2 0.572 ns, the rest in the window | `make clock-check` |
+| `cfg_clk` balanced to `clk` at the crossing registers | within 0.1 ns | fix-1: -0.175 ns; eco-9: -0.172 ns | the same |
+| Register clock slew | 150 ps at typical | fix-1: met (sign-off's clocks group passes); eco-7: 9 pins over, worst 164.5 ps | signoff-11, signoff-7 |
+| Fill loop in one cycle | a word in every cycle that one is due | no bench run failed, so the assertion fired in none of the twelve runs | signoff-11 |
+| Scan shift through every chain | 16 chains shift | SCAN PASS on fix-1 | `make scan-check-final` in signoff-11's `make signoff` |
+| No unknown control output after reset | none | XCHECK PASS | `make xcheck` in signoff-11's `make signoff` |
+| DRC, LVS, antennas, equivalence, rtl check | clean | all pass on fix-1 (DRC on the kit's main rules) | signoff-11 |
 
 ## Release 1.0
 
-Release 1.0 has not been made. It needs a routed layout that signs off, or one that misses
-only on targets that three different attempts have missed. Eco-10 misses sign-off's
-electrical group on one SRAM output (64.96 fF against 64 fF), which the ECO buffers only
-when it is over the limit before its route. Eco-9 misses sign-off on one pin: `place41645`, an `sg13g2_buf_1` on a 460 um net, at 320 fF against 300 fF. Its first
-route had 182 fF; the ECO's detailed placement shifted the cell by 12.5 um, the net lost
-its wire and was routed again at 309 fF in the flow's extraction, after the ECO's margin
-pass had read the first route (`runs/eco_8.rst`). The project's own clock targets (skew,
-insertion, bank 2's early branch, the `cfg_clk` balance) stay missed as before.
+Release 1.0 is commit 0258bd0 and the layout fix-1 that the flow builds from it.
 
-The hand-off views are built by `make handoff` from the final layout. The LEF and the three
-Liberty models in `handoff/` are eco-10's, built and checked by `make handoff-check` in that
-clone (ABSTRACT PASS; MODEL PASS at all three corners) and committed in 6b94acc; the
-abstract came out equal to eco-7's and eco-9's. Signoff-9 ran with eco-9's models (d554d3f). They describe a
-layout that is not signed off. No `--release` run was made.
+- Signed off: every check of the `signoff` command, by `make signoff` on 0258bd0
+  (signoff-11, SIGNOFF PASS, recorded in `runs/signoff.csv`), and the release bars by
+  `signoff run signoff/usmac.toml --release` on the same layout (release-1, SIGNOFF PASS,
+  `runs/eco_11.rst`).
+- Open: the specification's clock targets that the project's own `make clock-check` judges
+  (clock skew 1.584 ns and insertion 3.544 ns against 0.6 and 3.0 ns; banks 1 and 2 at
+  0.555 and 0.575 ns ahead against an early-branch window of 0.6 to 1.0 ns; the `cfg_clk`
+  crossing registers 0.175 ns ahead against 0.1 ns). Five tree structures were routed or
+  judged for skew and insertion, and three layouts of two trees (eco-5, eco-7, eco-9) for
+  the early branch and the balance, each recorded in `runs/` with its figures and cause;
+  the tree stage's estimate of each register's arrival scatters by 0.15 to 0.19 ns from the
+  routed one, which is larger than the windows it would have to hit (`runs/cts_6.rst`). They
+  stand in `signoff/pending` as the project's own rows.
+- Hand-off views: `make handoff` builds the database, GDS, netlist, SPEF of three corners,
+  SDC of both modes, pin order, LEF abstract, three Liberty models and the IR report into
+  `build/handoff/`; `make handoff-check` builds and checks the abstract and models, and
+  `make handoff-copy` copies them into `handoff/` (committed in 9d427a8, ABSTRACT PASS,
+  MODEL PASS at all three corners). `doc/integration.rst` is the chip team's notes.
 
 ## What is closed and what is open
 
-Closed in this round (commits d00a31b and later; the figures come from eco-9 unless a line
-says otherwise):
-- the fanout miss: the ECO copies a clock buffer over the fanout limit beside itself
-  (`clk_split_1_0_1_1`, 10 loads, split five and five); sign-off's fanout items pass;
-- the register clock slew at typical: the ECO moves the two leaf clock buffers of the nine
-  slow pins towards them, and on eco-9 sign-off's clocks group passes (eco-8, without the
-  move, was stopped before its clocks group ended, so the move's share is not measured);
-- the skew of the registers behind the ports: 76 of 664 over 0.5 ns on eco-7; the ECO sizes
-  four clock buffers of builder 3's early branch down against the mean of every clk register,
-  as sign-off takes it (worst 0.536 to 0.454 ns in its own session); sign-off's clocks group
-  passes, and `usmac:clocks` is off the pending list;
-- electrical margins in the ECO: drivers over 87% of their capacitance limit before the
-  reroute are sized up (23 cells on eco-9), and drivers of register clock pins over
-  0.175 ns at slow are sized up or, when already the strongest of their family, moved.
+Closed in this round (commits 48d7fda to 0258bd0; figures from fix-1 and signoff-11):
+- the last electrical miss: the ECO's margin pass had no limit for SRAM outputs, since the
+  SRAM views give it on the bus; it now buffers every SRAM output over 87% of its 64 fF
+  (39 on eco-11), which mends eco-10's bank 7 `A_DOUT[54]` (64.96 fF);
+- a fix stage after the ECO (`flow/eco_fix.tcl`) sizes up each driver that the ECO's
+  extraction still reads over a limit and routes only its nets: on eco-11 one register,
+  `u_xbar.u_bank0.read_data[32]`, at 317 fF against 300 fF, whose route had changed in the
+  ECO's detailed route although the ECO left its cell and net as they were;
+- SIGNOFF PASS: signoff-11, `make signoff` on 0258bd0, setup +0.0105 ns, hold +0.0595 ns,
+  IR 1.29% VSS at 135.7 mW; XCHECK PASS, SCAN PASS, ABSTRACT PASS and MODEL PASS in the
+  same command; `usmac:electrical` is off the pending list;
+- the integration notes (`doc/integration.rst`) carry fix-1's figures: IR, clock arrivals
+  per corner, model optimism at the ports, views and open items.
+
+Closed in the rounds before (`runs/`): the fanout, register clock slew and port-skew misses
+(eco-9, signoff-9), the lock of unchanged cells through the ECO's detailed placement
+(eco-10), the rebuild of eco-7 on a new machine and sign-off's rebuilt check (signoff-8),
+hold and setup agreement between the flow and sign-off to the picosecond (eco-5), `make
+signoff` in one piece (signoff-6), the rebuild from committed files at 8 threads (eco-3),
+the ECO's clean detailed route and load splits (eco-4), the release gap case and its design
+review (`doc/design_review.rst`), the pair write strobe register, the correlation of global
+route with the extraction (`runs/rc_1.rst`), the global-route repair's `rebuffer` chains
+(`runs/route_8.rst`) and the one-round ECO recipe.
 
 Tried and not taken: a fanout guard in the tree stage's branch balance (route-9), which
 stopped at the route gate at -0.745 ns (`runs/route_9.rst`).
 
-Closed in the rounds before (`runs/`): the rebuild of eco-7 on a new machine and sign-off's
-rebuilt check (signoff-8), hold and setup agreement between the flow and sign-off to the
-picosecond (eco-5), `make signoff` in one piece (signoff-6), the rebuild from committed
-files at 8 threads (eco-3), the ECO's clean detailed route and load splits (eco-4), the
-release gap case and its design review (`doc/design_review.rst`), the pair write strobe
-register, the correlation of global route with the extraction (`runs/rc_1.rst`), the
-global-route repair's `rebuffer` chains (`runs/route_8.rst`) and the one-round ECO recipe.
-
 Open, each with its figure and cause in `signoff/pending` and `runs/`:
-- one pin over capacitance, `usmac:electrical`: on eco-10 bank 7's `A_DOUT[54]` at
-  64.96 fF against 64 fF; on eco-9 `place41645` at 320 fF against 300 fF, which eco-10's
-  lock of unchanged cells through the ECO's detailed placement mended; the next step is an
-  SRAM output buffer for outputs within the margin of their limit before the route;
-- eco-10's full sign-off run (started in that clone) had not ended at this
-  landing; its flow extraction and electrical group are the only eco-10 figures here;
-- clock skew and insertion (1.573 and 3.533 ns against 0.6 and 3.0 ns), `clock_skew`;
-- bank 2's early branch (0.572 ns against 0.6 to 1.0 ns) and the `cfg_clk` balance
-  (-0.172 ns against 0.1 ns), `early_macro_clock`;
+- clock skew and insertion (1.584 and 3.544 ns against 0.6 and 3.0 ns), `clock_skew`;
+- banks 1 and 2 on the early branch (0.555 and 0.575 ns against 0.6 to 1.0 ns) and the
+  `cfg_clk` balance (-0.175 ns against 0.1 ns), `early_macro_clock`; bank 1 was in its
+  window on eco-9, and why it moved on eco-11 was not read;
 - the tree-stage estimate of clock arrivals scatters by 0.15 to 0.19 ns per register from
   the routed arrivals, whichever clock wire values it reads (`runs/cts_6.rst`), so no balance
   done in the tree stage lands within the skew target once routed;
 - the ECO's timing of edited nets: it times a new or rerouted net on its old wires or on
-  none, so a net that it routes again can come out far from its extracted wire
-  (`place41645`: 182 fF first, 309 fF routed again), and edits that add long nets can miss
-  its estimate by far more than 50 ps (`runs/eco_3.rst`);
+  none, and its detailed route can lay untouched nets near its edits again (eco-11's
+  `read_data[32]`), which the fix stage mends only by sizing;
+- the fix stage repeats the ECO's session set-up and its lock and reroute steps
+  (`duplicates` D1 and D3); one shared file would change the ECO's stage hash and rerun it,
+  so it waits for the ECO's next change;
 - three surviving mutants, with their reasons in `runs/bench_mutants.rst`;
 - the tree stage's own repair still lays one 23-cell `rebuffer` chain in builder 1; taking
   its buffering moves away as well (cts-9) left no chain but gated 0.044 ns worse.
@@ -126,7 +127,9 @@ Open, each with its figure and cause in `signoff/pending` and `runs/`:
 Noticed and not yet taken up: the capture registers of the bank read data sit far from
 their macros; grant table 3's write data lost 0.27 ns of hold on route-6 after the global-
 route stage's repair, for a reason not found; the Liberty models leave out the block's 5%
-derates, since `write_timing_model` does not apply them (`doc/integration.rst`); the
+derates, since `write_timing_model` does not apply them (`doc/integration.rst` gives the
+optimism per port group); at the fast corner, without the driving cell, the block's own hold
+slack with derates at `scan_in` is -0.004 ns (sign-off, with it, finds no miss); the
 global-route and route-gate sessions may read the SDC before their parasitics in the way
 the ECO did (not checked); a full global route of the global-route stage's repaired
 database, in a session of its own, read about 1 ns worse than the stage's incremental
@@ -164,9 +167,9 @@ Changes after the freeze, each for a report (`runs/rtl_2.rst`):
 | `make model` | the Murphi models (needs the `rumur` package; outside CI) |
 | `make place`, `make flow-check` | the flow through placement, and the floorplan and scan check |
 | `make grt`, `make route`, `make final` | global route (stops on overflow or timing far from closure), detailed route, GDS |
-| `make eco` | extraction at sign-off's corners, the timing ECO on the routed database (sizing, hold buffers, electrical sizing with margins, SRAM output buffers and load splits; clock cells only copied over a fanout of 8, sized or moved for clock slew and port skew; the rebuffer chains left as routed) and its extraction |
+| `make eco` | extraction at sign-off's corners, the timing ECO on the routed database (sizing, hold buffers, electrical sizing with margins, SRAM output buffers and load splits; clock cells only copied over a fanout of 8, sized or moved for clock slew and port skew; the rebuffer chains left as routed), its extraction, and the fix stage that sizes up the drivers still over a limit in it, with its extraction |
 | `make clock-check`, `make scan-check-final` | clock skew, insertion, macro arrivals and `cfg_clk` balance; scan shift through every chain of the final netlist |
-| `make signoff` | every stage from a clean checkout to the ECO's GDS, the hand-off abstract and models, `signoff run --record`, the own checks and the IR report (outside CI; about five hours at 8 threads) |
+| `make signoff` | every stage from a clean checkout to the fix stage's GDS, the hand-off abstract and models, `signoff run --record`, the own checks and the IR report (outside CI; about five hours at 8 threads) |
 | `make handoff` | GDS, database, LEF, netlist, SPEF, Liberty, SDC, pin order and the IR report with its activity source, into `build/handoff/`, with the LEF and model checks |
 | `make doc-image` | the layout picture above |
 
