@@ -88,32 +88,27 @@ ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/usmac/eco
 FIX_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/usmac/fix
 FINAL_RESULTS = $(FIX_RESULTS)
 
-$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_STAMPS)/eco.hash $(FLOW_RESULTS)/6_final_slow.spef $(FLOW_RESULTS)/6_final_fast.spef
-	mkdir -p $(@D)
-	rm -f $@
-	ECO_START_DB=$(FLOW_RESULTS)/6_final.odb ECO_SPEF_STEM=$(FLOW_RESULTS)/6_final \
-	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
-	test -f $@
+# A stage on a routed database: the variant and its stage stamp, the results that it starts from, its script and log
+define routed_variant
+$(FLOW_WORK)/results/ihp-sg13g2/usmac/$(1)/6_1_fill.odb: $(FLOW_STAMPS)/$(1).hash $(2)/6_final_slow.spef $(2)/6_final_fast.spef
+	mkdir -p $$(@D)
+	rm -f $$@
+	ECO_START_DB=$(2)/6_final.odb ECO_SPEF_STEM=$(2)/6_final \
+	  $$(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$$(CURDIR)/$(3) RUN_LOG_NAME_STEM=$(4)
+	test -f $$@
 
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
-	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+$(FLOW_WORK)/results/ihp-sg13g2/usmac/$(1)/6_final.gds: $(FLOW_WORK)/results/ihp-sg13g2/usmac/$(1)/6_1_fill.odb
+	$$(ORFS) FLOW_VARIANT=$(1) do-6_report do-gds
 
-$(ECO_RESULTS)/6_final_slow.spef $(ECO_RESULTS)/6_final_fast.spef &: $(FLOW_STAMPS)/extract.hash $(ECO_RESULTS)/6_final.gds
-	$(call extract_corners,eco,$(ECO_RESULTS))
+$(FLOW_WORK)/results/ihp-sg13g2/usmac/$(1)/6_final_slow.spef $(FLOW_WORK)/results/ihp-sg13g2/usmac/$(1)/6_final_fast.spef &: \
+  $(FLOW_STAMPS)/extract.hash $(FLOW_WORK)/results/ihp-sg13g2/usmac/$(1)/6_final.gds
+	$$(call extract_corners,$(1),$(FLOW_WORK)/results/ihp-sg13g2/usmac/$(1))
+endef
+
+$(eval $(call routed_variant,eco,$(FLOW_RESULTS),flow/eco.tcl,7_eco))
 
 # The last pins over an electrical limit in the ECO's extraction, sized up, finished as the flow variant fix
-$(FIX_RESULTS)/6_1_fill.odb: $(FLOW_STAMPS)/fix.hash $(ECO_RESULTS)/6_final_slow.spef $(ECO_RESULTS)/6_final_fast.spef
-	mkdir -p $(@D)
-	rm -f $@
-	ECO_START_DB=$(ECO_RESULTS)/6_final.odb ECO_SPEF_STEM=$(ECO_RESULTS)/6_final \
-	  $(ORFS) FLOW_VARIANT=fix run RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=7_fix
-	test -f $@
-
-$(FIX_RESULTS)/6_final.gds: $(FIX_RESULTS)/6_1_fill.odb
-	$(ORFS) FLOW_VARIANT=fix do-6_report do-gds
-
-$(FIX_RESULTS)/6_final_slow.spef $(FIX_RESULTS)/6_final_fast.spef &: $(FLOW_STAMPS)/extract.hash $(FIX_RESULTS)/6_final.gds
-	$(call extract_corners,fix,$(FIX_RESULTS))
+$(eval $(call routed_variant,fix,$(ECO_RESULTS),flow/eco_fix.tcl,7_fix))
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb

@@ -77,7 +77,7 @@ to eco-10's), MODEL PASS at slow, typical and fast (410 ports within 0.010 ns of
 worst 0.0051 to 0.0054 ns); the three Liberty models are committed in 9d427a8.
 
 The fix stage repeats the ECO's session set-up, its violator report and its lock and
-reroute steps (``duplicates`` D1 and D3). Moving them into one file that both stages source
+reroute steps (``duplicates`` D1 and D2). Moving them into one file that both stages source
 changes the ECO's stage hash and so reruns the ECO (about 70 minutes with its report and
 extraction); it is left for the ECO's next change.
 

@@ -118,7 +118,7 @@ Open, each with its figure and cause in `signoff/pending` and `runs/`:
   none, and its detailed route can lay untouched nets near its edits again (eco-11's
   `read_data[32]`), which the fix stage mends only by sizing;
 - the fix stage repeats the ECO's session set-up and its lock and reroute steps
-  (`duplicates` D1 and D3); one shared file would change the ECO's stage hash and rerun it,
+  (`duplicates` D1 and D2); one shared file would change the ECO's stage hash and rerun it,
   so it waits for the ECO's next change;
 - three surviving mutants, with their reasons in `runs/bench_mutants.rst`;
 - the tree stage's own repair still lays one 23-cell `rebuffer` chain in builder 1; taking
