@@ -189,3 +189,16 @@ cells left out)::
 The path runs inside builder 0, from a timebase sample register to a release-time register
 through 57 cells, mostly two-input NANDs; it is not the die crossing of signoff-2. Which
 arithmetic of the builder these cells make was not read.
+
+The guard of the Liberty parse
+------------------------------
+
+The ECO stops when the slow Liberty files give no limit for ``sg13g2_buf_1/X`` or for the
+512x64 SRAM's ``A_DOUT`` bus. ``runs/eco_11_guard_probe.tcl`` runs the parse and the guard
+from the script's text in ``tclsh``, on the kit's SRAM view and on a copy with
+``bus(A_DOUT)`` renamed to ``group(A_DOUT)``::
+
+   RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib: A_DOUT limit 0.064
+     guard: passed
+   bad.lib: A_DOUT limit none
+     guard: no capacitance limit of RM_IHPSG13_1P_512x64_c2_bm_bist/A_DOUT read from the slow Liberty files
