@@ -69,7 +69,8 @@ Release 1.0 is commit 0258bd0 and the layout fix-1 that the flow builds from it.
   judged for skew and insertion, and three layouts of two trees (eco-5, eco-7, eco-9) for
   the early branch and the balance, each recorded in `runs/` with its figures and cause;
   the tree stage's estimate of each register's arrival scatters by 0.15 to 0.19 ns from the
-  routed one, which is larger than the windows it would have to hit (`runs/cts_6.rst`). They
+  routed one (`runs/cts_6.rst`), more than the early branch and the balance miss by (0.025
+  to 0.075 ns), so a balance made in the tree stage cannot be relied on to land them. They
   stand in `signoff/pending` as the project's own rows.
 - Hand-off views: `make handoff` builds the database, GDS, netlist, SPEF of three corners,
   SDC of both modes, pin order, LEF abstract, three Liberty models and the IR report into
