@@ -28,22 +28,13 @@ global_route -start_incremental
 # short of its own estimate. A resized cell keeps its net's extracted wire, so setup, capacitance and slew are
 # repaired by sizing and pin swaps alone, which route-6's third round timed to 10 ps. Only the hold buffers and the
 # electrical repair's few buffers are new.
-# The clock tree is left as routed: eco-3 split and buffered clock nets here, and its new clock wires, timed without
-# wire, moved clock arrivals by up to 0.8 ns once routed (runs/eco_3.rst). Clock cells are mostly resized or moved
-# here: drivers of slow register clock pins are sized up or moved towards those pins, and clock buffers of port
-# registers far from their mean sized down or up. The one clock cell added is a copy of a clock buffer over the
-# fanout limit of 8: eco-7's clk_split_1_0_1_1 took two clock gates from the tree stage's branch balance after its
-# fanout copies, and ended at 10 loads. It gets a copy beside itself
-# on its own input net for the loads over 8, as the tree stage does, so that the new net runs where the old wire to
-# those loads ran. A guard on the branch balance in the tree stage instead (dae4dae) changed the global-route repair
-# so far that the route gate stopped it at -0.745 ns.
-# The tree stage's proc names its copies clock_fanout_N from 0, names the tree already holds, so the ECO takes
-# it with the names moved to eco_clock_fanout_N; editing flow/clock_local.tcl itself would rebuild the tree.
-source flow/clock_local.tcl
-proc usmac_eco_clock_fanout_split {} [string map {clock_fanout_ eco_clock_fanout_} [info body usmac_clock_fanout_split]]
-set clock_fanout_copies [usmac_eco_clock_fanout_split]
-puts "ECO: $clock_fanout_copies clock buffer copies for loads over a fanout of 8"
-source flow/eco_clock_skew.tcl
+# The clock tree comes balanced and within the fanout limit from the clock stage (flow/eco_clock.tcl), routed and
+# extracted. Eco-3 split and buffered clock nets here, and its new clock wires, timed without wire, moved clock
+# arrivals by up to 0.8 ns once routed (runs/eco_3.rst), so clock cells are only resized or moved here: drivers of
+# slow register clock pins are sized up or moved towards those pins, and clock buffers of port registers far from
+# their mean sized down or up.
+source flow/netlist_edit.tcl
+source flow/pin_groups.tcl
 source flow/eco_electrical.tcl
 source flow/eco_port_skew.tcl
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal

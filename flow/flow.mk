@@ -34,8 +34,11 @@ $(FLOW_STAMPS)/cts.hash: $(FLOW_STAMPS)/place.hash flow-force
 $(FLOW_STAMPS)/route.hash: $(FLOW_STAMPS)/cts.hash flow-force
 	$(call stage_hash,Final,flow/route_prepare.tcl flow/route_repair.tcl flow/route_gate.tcl flow/clock_arrivals.tcl)
 
-$(FLOW_STAMPS)/eco.hash: $(FLOW_STAMPS)/route.hash flow-force
-	$(call stage_hash,ECO,flow/corners.tcl flow/layer_rc.tcl flow/eco_session.tcl flow/eco.tcl flow/clock_local.tcl flow/eco_clock_skew.tcl flow/eco_electrical.tcl flow/eco_port_skew.tcl flow/pin_groups.tcl flow/netlist_edit.tcl)
+$(FLOW_STAMPS)/clock.hash: $(FLOW_STAMPS)/route.hash flow-force
+	$(call stage_hash,ECO,flow/corners.tcl flow/layer_rc.tcl flow/eco_session.tcl flow/eco_clock.tcl flow/fastroute.tcl flow/clock_local.tcl flow/eco_clock_skew.tcl flow/pin_groups.tcl flow/netlist_edit.tcl)
+
+$(FLOW_STAMPS)/eco.hash: $(FLOW_STAMPS)/clock.hash flow-force
+	$(call stage_hash,ECO,flow/corners.tcl flow/layer_rc.tcl flow/eco_session.tcl flow/eco.tcl flow/fastroute.tcl flow/eco_electrical.tcl flow/eco_port_skew.tcl flow/pin_groups.tcl flow/netlist_edit.tcl)
 
 $(FLOW_STAMPS)/fix.hash: $(FLOW_STAMPS)/eco.hash flow-force
 	$(call stage_hash,Fix,flow/corners.tcl flow/layer_rc.tcl flow/eco_session.tcl flow/eco_fix.tcl flow/fastroute.tcl)
@@ -83,7 +86,9 @@ endef
 $(FLOW_RESULTS)/6_final_slow.spef $(FLOW_RESULTS)/6_final_fast.spef &: $(FLOW_STAMPS)/extract.hash $(FLOW_RESULTS)/6_final.gds
 	$(call extract_corners,base,$(FLOW_RESULTS))
 
-# Timing ECO on the routed database, on the extraction at sign-off's corners, finished as the flow variant eco
+# Clock stage and timing ECO on the routed database, on the extraction at sign-off's corners, finished as the flow
+# variants clock and eco
+CLOCK_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/usmac/clock
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/usmac/eco
 FIX_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/usmac/fix
 FINAL_RESULTS = $(FIX_RESULTS)
@@ -105,7 +110,8 @@ $(FLOW_WORK)/results/ihp-sg13g2/usmac/$(1)/6_final_slow.spef $(FLOW_WORK)/result
 	$$(call extract_corners,$(1),$(FLOW_WORK)/results/ihp-sg13g2/usmac/$(1))
 endef
 
-$(eval $(call routed_variant,eco,$(FLOW_RESULTS),flow/eco.tcl,7_eco))
+$(eval $(call routed_variant,clock,$(FLOW_RESULTS),flow/eco_clock.tcl,7_clock))
+$(eval $(call routed_variant,eco,$(CLOCK_RESULTS),flow/eco.tcl,7_eco))
 
 # The last pins over an electrical limit in the ECO's extraction, sized up, finished as the flow variant fix
 $(eval $(call routed_variant,fix,$(ECO_RESULTS),flow/eco_fix.tcl,7_fix))
