@@ -1,12 +1,15 @@
 # Clock stage on the routed database, ahead of the timing ECO
 #
-# The clock skew pass balances leaves on the extracted arrivals of every clk register. Run inside the timing ECO
-# after its fanout copies, it read the clock 0.3 to 0.6 ns early: the copies split seven of the tree's clock nets
-# (clk_trunk_2_net among them), a net whose pins change loses its extracted wire in the session, and the pass and the
-# repairs after it worked on those arrivals (runs/clock_1.rst). Here the pass runs first, while every clock net still
-# carries its extracted wire, and the copies for clock nets over the fanout limit of 8 come after it. The stage then
-# routes the nets that it touched and is extracted again, so the timing ECO and its hold repair start from routed
-# clock arrivals.
+# The ECO's fanout copies split seven of tree A's clock nets over the fanout limit of 8 (clk_trunk_2_net among them).
+# A net whose pins change loses its extracted wire in the session, so the ECO's timing and hold repairs read every
+# clock below those nets 0.3 to 0.6 ns early (runs/clock_1.rst). Here the copies are made on their own, and the stage
+# routes the nets that it touched and is extracted again, so the timing ECO starts from routed clock arrivals.
+#
+# The clock skew pass (flow/eco_clock_skew.tcl) ran in this stage ahead of the copies at 225eecb and is not sourced
+# since: it read 0.969 ns of skew with its new nets unrouted, and the stage routed to 1.235 ns, setup -0.315 ns and
+# hold -0.496 ns against 1.241, -0.211 and -0.320 ns before it, because the copies after it moved whole subtrees
+# 0.07 to 0.18 ns earlier and it cannot move a late gated group, whose leaves have no earlier net in their own gating
+# (runs/clock_2.rst).
 source flow/eco_session.tcl
 puts [format "before the clock stage: setup %.3f ns at slow; hold %.3f ns" [sta::worst_slack -max -corner slow] \
         [sta::worst_slack -min]]
@@ -16,10 +19,7 @@ set pins_before [usmac_eco_net_pins $block]
 source flow/fastroute.tcl
 remove_fillers
 global_route -start_incremental
-
-# Leaves balanced on the extracted arrivals
 source flow/clock_local.tcl
-source flow/eco_clock_skew.tcl
 
 # Clock buffers over the fanout limit
 # The tree stage's branch balance and macro gate moves hang loads on clock nets after its own fanout copies (eco-7's

@@ -1,4 +1,6 @@
 # Register clock skew balanced on the routed database
+#
+# Tried in the clock stage (flow/eco_clock.tcl) at 225eecb and not sourced by the flow since (runs/clock_2.rst).
 
 # The tree stage balances on estimated wire, and each tap's routed mean comes out up to 0.4 ns either side of it,
 # while the registers of one leaf stay within a few picoseconds of each other. Here the leaves are moved on the
