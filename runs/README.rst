@@ -626,3 +626,47 @@ fast_1p32V_m40C. A dash means the stage did not produce the figure.
      - \-
      - clk skew 1.095 ns, insertion 2.928 ns; cfg_clk +0.118 ns; after the fix stage 9 pins over slew (8 left by it); not taken to sign-off
      - clock_1.rst
+   * - clock 2 trial 1
+     - 225eecb flow (clock stage: skew pass, then fanout copies), on tree A's route in its own build folder
+     - clock stage and extraction; ECO stopped
+     - -0.315
+     - \-
+     - -2.23
+     - -0.496 at slow
+     - \-
+     - \-
+     - clk skew 1.235 ns, insertion 3.051 ns; cfg_clk balance +0.202 ns; 239 moves, 6 delay cells, 7 copies
+     - clock_2.rst
+   * - clock 2 trial 2
+     - 71e3691 flow (clock stage: fanout copies only), make eco on tree A's route in its own build folder
+     - clock stage, ECO, fix stage and extraction
+     - -0.032 (clock stage -0.162)
+     - \-
+     - -0.04
+     - +0.081 at fast, +0.118 at slow
+     - \-
+     - \-
+     - the head's flow; clk skew 1.446 ns, insertion 3.257 ns after the fix stage (clock stage 1.418, 3.234); cfg_clk +0.176 ns; 738 hold buffers; 1 pin over slew; not taken to sign-off
+     - clock_2.rst
+   * - clock 2 trial 3
+     - runs/clock_2_skew_trial.tcl as variant skew on trial 2's clock stage, then flow/eco.tcl of 71e3691 as variant eco3
+     - skew pass, ECO and extraction
+     - -0.075 (before the ECO -0.184)
+     - \-
+     - -0.15
+     - +0.088 at fast, +0.104 at slow
+     - \-
+     - \-
+     - clk skew 1.297 ns, insertion 3.108 ns after the ECO (1.293, 3.109 before); 30 moves; 678 hold buffers; no fix stage
+     - clock_2.rst
+   * - clock 2 trial 4
+     - runs/clock_2_skew_trial.tcl with TRIAL_EARLY_GROUPS=1 as variant skew4 on trial 2's clock stage
+     - skew pass and extraction; its ECO started at the end of the round
+     - -0.136
+     - \-
+     - -0.63
+     - -0.137 at fast, -0.234 at slow
+     - \-
+     - \-
+     - clk skew 1.105 ns, insertion 3.109 ns; cfg_clk balance +0.047 ns (passes); banks 3 to 6 outside the early window; 3 group delays
+     - clock_2.rst

@@ -44,10 +44,10 @@ first.
 | Hold at slow, typical and fast, both modes | 0 ns | fix-1: met, +0.0595 ns at fast (the flow's extraction +0.059 ns); eco-9: +0.0561 ns | signoff-11, signoff-9 |
 | Slew, capacitance, fanout | Liberty and SDC limits | fix-1: no pin over any limit. Eco-9: 1 pin over capacitance (`place41645`, 320 fF against 300) | signoff-11, signoff-9 |
 | Static IR drop at the virus power | 1.6% (19.2 mV) | fix-1: 0.59% (7.08 mV) VDD, 1.29% (15.5 mV) VSS at 135.7 mW; eco-9: 0.59% VDD, 1.30% VSS at 135.7 mW | signoff-11, signoff-9 |
-| Clock skew, insertion | 0.6 ns, 3.0 ns | fix-1: 1.584 ns, 3.544 ns; tree A routed before its ECO (not signed off): 1.241 ns, 3.191 ns | `make clock-check` on fix-1; `scripts/check_clocks.tcl` on tree A's route (`runs/clock_1.rst`) |
+| Clock skew, insertion | 0.6 ns, 3.0 ns | fix-1: 1.584 ns, 3.544 ns; the head's flow after its ECO (not signed off): 1.446 ns, 3.257 ns; lowest routed on tree A, trial 4 before an ECO: 1.105 ns, 3.109 ns; lowest on record, tree 4 (route-6): 0.763 ns, 2.745 ns | `make clock-check` on fix-1; `scripts/check_clocks.tcl` on the trial layouts (`runs/clock_2.rst`, `runs/route_6.rst`) |
 | Skew of the registers behind the ports | 0.5 ns | fix-1: met (sign-off's clocks group passes); eco-7: 0.544 ns (76 of 664 over) | signoff-11, signoff-7 |
 | Early macro clock | 0.6 to 1.0 ns ahead of the register mean | fix-1: flow table, link RAM and six banks 0.644 to 0.869 ns, bank 1 0.555 ns, bank 2 0.575 ns; eco-9: bank 2 0.572 ns, the rest in the window | `make clock-check` |
-| `cfg_clk` balanced to `clk` at the crossing registers | within 0.1 ns | fix-1: -0.175 ns; tree A routed before its ECO: +0.055 ns | the same |
+| `cfg_clk` balanced to `clk` at the crossing registers | within 0.1 ns | fix-1: -0.175 ns; tree A routed before its ECO: +0.055 ns; the head's flow after its ECO: +0.176 ns; trial 4 before an ECO: +0.047 ns | the same |
 | Register clock slew | 150 ps at typical | fix-1: met (sign-off's clocks group passes); eco-7: 9 pins over, worst 164.5 ps | signoff-11, signoff-7 |
 | Fill loop in one cycle | a word in every cycle that one is due | no bench run failed, so the assertion fired in none of the twelve runs | signoff-11 |
 | Scan shift through every chain | 16 chains shift | SCAN PASS on fix-1 | `make scan-check-final` in signoff-11's `make signoff` |
@@ -57,24 +57,35 @@ first.
 ## Work towards Release 1.1
 
 Release 1.1 is to close the clock targets on the routed, extracted layout. The head of
-main is not signed off and its layout has not been built in one piece: it carries a new
-tree stage (tree A), a route stage that reads the SDC again before its repair, and a clock
-skew pass in the ECO, each tried in a build folder of its own (`runs/clock_1.rst`).
+main is not signed off. Its flow is tree A (the builders' clock gates copied at the taps),
+a route stage that reads the SDC again before its repair, and, new in this round, a clock
+stage on the routed database before the timing ECO (`flow/eco_clock.tcl`): the copies for
+clock buffers over the fanout limit of 8 are made there and routed and extracted, so that
+the ECO's repairs read routed clock arrivals. Records: `runs/clock_1.rst` (trees A, B and
+C) and `runs/clock_2.rst` (this round). Figures are the `make clock-check` measure (slow,
+from the port) and the flow's extraction.
 
-- Tree A, routed before its ECO (flow of 888e378): clk skew 1.241 ns and insertion 3.191 ns
-  against 0.6 and 3.0 ns, where the same stage of Release 1.0's tree (route-8) read 1.573
-  and 3.539 ns; the `cfg_clk` balance passes (+0.055 ns); banks 1 to 6 miss the early
-  branch (0.154 to 0.598 ns ahead against 0.6 to 1.0 ns). Setup -0.211 ns before the ECO.
-- Trees B and C were tried and not taken (B stopped at the tree stage; C routed to 1.406
-  and 3.522 ns).
+- The head's layout, built in a build folder of its own whose base stages came from tree
+  A's build with stage hashes equal to the head's, then `make eco` at 71e3691 (clock stage,
+  ECO, fix stage): clk skew 1.446 ns and insertion 3.257 ns against 0.6 and 3.0 ns; setup
+  -0.032 ns on two endpoints, hold +0.118 ns at slow and +0.081 ns at fast, one pin over
+  slew at fast; the `cfg_clk` balance (+0.176 ns), banks 1 to 6 and grant table 2 miss their windows. Hold,
+  which the clock 1 ECO trial left at -0.301 ns, is met. Not taken to sign-off.
+- `make signoff` from an empty build folder was started on the head's flow and stopped in
+  detailed routing once the trial build above showed the setup miss; its global-route
+  gate read the same figures as tree A's build (setup -0.200 ns, hold +0.030 ns).
+- The clock skew pass of `flow/eco_clock_skew.tcl`, run ahead of the copies (225eecb),
+  routed to 1.235 ns with setup -0.315 ns and hold -0.496 ns, for three causes read
+  register by register; it is no longer sourced. A changed pass (`runs/clock_2_skew_trial.tcl`)
+  on the clock stage's layout routed to 1.293 ns (trial 3; after the ECO, setup -0.075 ns)
+  and, with delay cells at early groups, to 1.105 ns and 3.109 ns with the `cfg_clk`
+  balance passing (+0.047 ns) and setup -0.136 ns, hold -0.234 ns before an ECO (trial 4).
+  Neither is in the flow yet.
+- The lowest routed skew on record is tree 4's, 0.763 ns and 2.745 ns of insertion
+  (route-6's eco2 in `runs/route_6.rst`, a netlist of 10,763 `clk` registers then).
 - The design review of the changed clock plan is in `doc/design_review.rst` (K1 to K6);
-  K5, the `cfg_clk` balance against registers 1.2 mm apart, is open.
-- The ECO's clock skew pass (fd6b51b) took tree A to 1.095 ns of skew and 2.928 ns of
-  insertion, which meets the insertion target, but left setup at -0.088 ns and hold at
-  -0.301 ns. The ECO's fanout copies split seven of tree A's clock nets, `clk_trunk_2_net`
-  among them, and the new nets carry no wire in the session, so the pass and the repair
-  after it read every clock 0.3 to 0.6 ns early (`runs/clock_1_eco_probe.tcl`,
-  `runs/clock_1.rst`). That layout was not taken to sign-off.
+  K5, the `cfg_clk` balance against registers 1.2 mm apart, is open. The clock stage is
+  not yet in it.
 
 Release 1.0 stays buildable from its commit: `git checkout 0258bd0` and `make signoff` in an
 empty build folder rebuild fix-1 and its sign-off.
@@ -144,17 +155,30 @@ Closed in the current round (commits 3577b87 to the head; figures from the tree 
   named registers that lay 0.52 ns from the clk mean once routed; the flow's SDC is now
   read again before the repair (`flow/route_repair.tcl`).
 
+Closed in this round (commits 225eecb to the head; figures from the trial builds of
+`runs/clock_2.rst`, not from a sign-off run):
+- the ECO's blind clock: the copies for clock buffers over a fanout of 8 move from the ECO
+  into a clock stage of their own, routed and extracted before the ECO, and hold after the
+  ECO is met (+0.118 ns at slow, +0.081 ns at fast) where the clock 1 trial left -0.301 ns;
+- the clock skew pass's misreading, taken apart register by register: the copies after it,
+  the load that a move adds to its new net, and gated groups that it could not move.
+
 Open, each with its figure and cause in `signoff/pending` and `runs/`:
-- clock skew and insertion, `clock_skew`: tree A routed 1.241 and 3.191 ns before its ECO;
-  Release 1.0 (fix-1) 1.584 and 3.544 ns;
-- the early branch, `early_macro_clock`: tree A has banks 1 to 6 outside the window, and
-  Release 1.0 banks 1 and 2 and the `cfg_clk` balance (-0.175 ns); bank 1 moved between
-  route-8 (0.506 ns) and eco-10 (0.555 ns) on its gate's long net, and eco-9 was not kept;
+- clock skew and insertion, `clock_skew`: the head's flow 1.446 and 3.257 ns after its ECO;
+  trial 4's pass 1.105 and 3.109 ns before an ECO; Release 1.0 (fix-1) 1.584 and 3.544 ns;
+- the early branch, `early_macro_clock`: the head's flow has banks 1 to 6 and grant table 2
+  outside their windows and the `cfg_clk` balance at +0.176 ns; trial 4 banks 3 to 6, with
+  the balance passing; Release 1.0 banks 1 and 2 and the balance (-0.175 ns);
+- setup on the head's flow: -0.032 ns after its ECO and fix stage, on two endpoints
+  (`u_ingress.write_bank[1]` to `u_builder2.request_tag[1]`, a data path of 8.148 ns), and
+  one pin over slew at fast; no sign-off run, and `make signoff` from an empty build folder
+  was stopped in detailed routing;
 - the latest registers hang on leaf buffers across a macro from them, which the tree
   builder does not see, and the tree-stage estimate misses a group by a standard deviation
   of 0.113 ns on tree A, so the tree is judged at global route, whose arrivals follow the
   routed ones within 0.062 ns after a common offset;
-- head has not been built in one piece, and `make signoff` has not been run on it;
+- the clock stage is not yet in the design review (`doc/design_review.rst`) or the
+  specification's Clock tree section;
 - the ECO's timing of edited nets: it times a new or rerouted net on its old wires or on
   none, and its detailed route can lay untouched nets near its edits again (eco-11's
   `read_data[32]`), which the fix stage mends only by sizing;
