@@ -28,7 +28,7 @@ global_route -start_incremental
 # short of its own estimate. A resized cell keeps its net's extracted wire, so setup, capacitance and slew are
 # repaired by sizing and pin swaps alone, which route-6's third round timed to 10 ps. Only the hold buffers and the
 # electrical repair's few buffers are new.
-# The clock tree comes balanced and within the fanout limit from the clock stage (flow/eco_clock.tcl), routed and
+# The clock tree comes within the fanout limit from the clock stage (flow/eco_clock.tcl), routed and
 # extracted. Eco-3 split and buffered clock nets here, and its new clock wires, timed without wire, moved clock
 # arrivals by up to 0.8 ns once routed (runs/eco_3.rst), so clock cells are only resized or moved here: drivers of
 # slow register clock pins are sized up or moved towards those pins, and clock buffers of port registers far from
