@@ -670,3 +670,14 @@ fast_1p32V_m40C. A dash means the stage did not produce the figure.
      - \-
      - clk skew 1.105 ns, insertion 3.109 ns; cfg_clk balance +0.047 ns (passes); banks 3 to 6 outside the early window; 3 group delays
      - clock_2.rst
+   * - clock 2 trial 4 ECO
+     - flow/eco.tcl of 71e3691 as variant eco4 on trial 4's layout
+     - ECO and extraction; no fix stage
+     - +0.028
+     - \-
+     - 0.00
+     - +0.086 at fast, +0.104 at slow
+     - \-
+     - \-
+     - clk skew 1.101 ns, insertion 3.102 ns; cfg_clk +0.053 ns (passes); banks 2 to 6 outside the early window; 477 hold buffers; 1 pin over slew (flow table A_ADDR[3]); 2 port registers over 0.5 ns
+     - clock_2.rst

@@ -233,8 +233,30 @@ branch (0.562, 0.597, 0.576 and 0.223 ns ahead); banks 1 and 2, the flow table
 and the cfg_clk balance come into their windows because the register mean
 moved 0.11 ns later. Skew 1.105 ns is the lowest routed figure of tree A, and
 setup and hold before the ECO are better than trial 2's (-0.136 and -0.234
-against -0.162 and -0.351 ns). Trial 4's ECO was started at the end of this
-round; its result is in the table below if it finished before the stop.
+against -0.162 and -0.351 ns).
+
+Trial 4's ECO
+-------------
+
+``flow/eco.tcl`` (71e3691) as the flow variant ``eco4`` on trial 4's layout:
+477 hold buffers (738 on trial 2's, 678 on trial 3's), setup +0.035 ns in its
+own estimate; the port skew pass left two port registers over 0.5 ns from the
+mean (worst 0.689 ns) and sized none. Routed and extracted::
+
+   slow: setup WNS 0.028 ns, TNS 0.00 ns; hold WNS 0.104 ns
+   fast: setup WNS 2.631 ns, TNS 0.00 ns; hold WNS 0.086 ns
+   endpoints failing: setup 0, hold 0
+   pins over the limit: slew 1, capacitance 0
+   u_flow_mgr.u_flow_table.u_macro/A_ADDR[3]    0.380    0.419   -0.039 (VIOLATED)
+   clk          11563    2.429     2.001    3.102    1.101      3.102
+   PASS  cfg_clk against clk at the crossing registers +0.053 ns, limit 0.100 ns
+   7 targets missed
+
+The seven misses are clk skew and insertion and banks 2 to 6 short of the early
+branch (0.599, 0.557, 0.575, 0.564 and 0.220 ns ahead). Setup and hold are met
+on the flow's extraction; the flow table's address pin over slew and the two
+port registers are what sign-off would still judge. No fix stage and no
+sign-off run were made on it.
 
 Before and after, against fix-1
 -------------------------------
@@ -292,6 +314,12 @@ Before and after, against fix-1
      - 2.004
      - +0.047
      - -0.136, -0.234
+   * - trial 4 after ECO
+     - 1.101
+     - 3.102
+     - 2.001
+     - +0.053
+     - +0.028, +0.104 (1 pin over slew)
 
 The head's flow (trial 2 with its ECO and fix stage) ends at setup -0.032 ns on
 ``u_ingress.write_bank[1]`` to ``u_builder2.request_tag[1]`` (a data path of
@@ -306,5 +334,5 @@ of late registers of its own (the log does not count which), and the latest regi
 both trials. Which groups hold the latest registers on these routes was not
 read. The early end moves only as whole groups (trial 4). A next step is a move of
 the late gate copies to trunk nets beyond 200 um with a buffer at the gate, and
-the pass in the flow as a stage of its own after the clock stage, once trial 4's
-ECO shows whether its setup and hold close.
+trial 4's pass in the flow as a stage of its own after the clock stage, since
+its ECO closed setup and hold on the flow's extraction.

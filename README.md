@@ -44,10 +44,10 @@ first.
 | Hold at slow, typical and fast, both modes | 0 ns | fix-1: met, +0.0595 ns at fast (the flow's extraction +0.059 ns); eco-9: +0.0561 ns | signoff-11, signoff-9 |
 | Slew, capacitance, fanout | Liberty and SDC limits | fix-1: no pin over any limit. Eco-9: 1 pin over capacitance (`place41645`, 320 fF against 300) | signoff-11, signoff-9 |
 | Static IR drop at the virus power | 1.6% (19.2 mV) | fix-1: 0.59% (7.08 mV) VDD, 1.29% (15.5 mV) VSS at 135.7 mW; eco-9: 0.59% VDD, 1.30% VSS at 135.7 mW | signoff-11, signoff-9 |
-| Clock skew, insertion | 0.6 ns, 3.0 ns | fix-1: 1.584 ns, 3.544 ns; the head's flow after its ECO (not signed off): 1.446 ns, 3.257 ns; lowest routed on tree A, trial 4 before an ECO: 1.105 ns, 3.109 ns; lowest on record, tree 4 (route-6): 0.763 ns, 2.745 ns | `make clock-check` on fix-1; `scripts/check_clocks.tcl` on the trial layouts (`runs/clock_2.rst`, `runs/route_6.rst`) |
+| Clock skew, insertion | 0.6 ns, 3.0 ns | fix-1: 1.584 ns, 3.544 ns; the head's flow after its ECO (not signed off): 1.446 ns, 3.257 ns; lowest routed on tree A, trial 4 after its ECO (not signed off): 1.101 ns, 3.102 ns; lowest on record, tree 4 (route-6): 0.763 ns, 2.745 ns | `make clock-check` on fix-1; `scripts/check_clocks.tcl` on the trial layouts (`runs/clock_2.rst`, `runs/route_6.rst`) |
 | Skew of the registers behind the ports | 0.5 ns | fix-1: met (sign-off's clocks group passes); eco-7: 0.544 ns (76 of 664 over) | signoff-11, signoff-7 |
 | Early macro clock | 0.6 to 1.0 ns ahead of the register mean | fix-1: flow table, link RAM and six banks 0.644 to 0.869 ns, bank 1 0.555 ns, bank 2 0.575 ns; eco-9: bank 2 0.572 ns, the rest in the window | `make clock-check` |
-| `cfg_clk` balanced to `clk` at the crossing registers | within 0.1 ns | fix-1: -0.175 ns; tree A routed before its ECO: +0.055 ns; the head's flow after its ECO: +0.176 ns; trial 4 before an ECO: +0.047 ns | the same |
+| `cfg_clk` balanced to `clk` at the crossing registers | within 0.1 ns | fix-1: -0.175 ns; tree A routed before its ECO: +0.055 ns; the head's flow after its ECO: +0.176 ns; trial 4 after its ECO: +0.053 ns | the same |
 | Register clock slew | 150 ps at typical | fix-1: met (sign-off's clocks group passes); eco-7: 9 pins over, worst 164.5 ps | signoff-11, signoff-7 |
 | Fill loop in one cycle | a word in every cycle that one is due | no bench run failed, so the assertion fired in none of the twelve runs | signoff-11 |
 | Scan shift through every chain | 16 chains shift | SCAN PASS on fix-1 | `make scan-check-final` in signoff-11's `make signoff` |
@@ -80,7 +80,10 @@ from the port) and the flow's extraction.
   on the clock stage's layout routed to 1.293 ns (trial 3; after the ECO, setup -0.075 ns)
   and, with delay cells at early groups, to 1.105 ns and 3.109 ns with the `cfg_clk`
   balance passing (+0.047 ns) and setup -0.136 ns, hold -0.234 ns before an ECO (trial 4).
-  Neither is in the flow yet.
+  The ECO on trial 4 ended at 1.101 ns and 3.102 ns with setup +0.028 ns and hold +0.086 ns
+  on the flow's extraction, 477 hold buffers against trial 2's 738, one pin over slew and
+  two port registers over 0.5 ns, banks 2 to 6 short of the early branch; no fix stage or
+  sign-off run on it. Neither pass is in the flow yet.
 - The lowest routed skew on record is tree 4's, 0.763 ns and 2.745 ns of insertion
   (route-6's eco2 in `runs/route_6.rst`, a netlist of 10,763 `clk` registers then).
 - The design review of the changed clock plan is in `doc/design_review.rst` (K1 to K6);
@@ -165,10 +168,10 @@ Closed in this round (commits 225eecb to the head; figures from the trial builds
 
 Open, each with its figure and cause in `signoff/pending` and `runs/`:
 - clock skew and insertion, `clock_skew`: the head's flow 1.446 and 3.257 ns after its ECO;
-  trial 4's pass 1.105 and 3.109 ns before an ECO; Release 1.0 (fix-1) 1.584 and 3.544 ns;
+  trial 4's pass 1.101 and 3.102 ns after its ECO (setup and hold met on the flow's extraction); Release 1.0 (fix-1) 1.584 and 3.544 ns;
 - the early branch, `early_macro_clock`: the head's flow has banks 1 to 6 and grant table 2
-  outside their windows and the `cfg_clk` balance at +0.176 ns; trial 4 banks 3 to 6, with
-  the balance passing; Release 1.0 banks 1 and 2 and the balance (-0.175 ns);
+  outside their windows and the `cfg_clk` balance at +0.176 ns; trial 4 after its ECO banks
+  2 to 6, with the balance passing; Release 1.0 banks 1 and 2 and the balance (-0.175 ns);
 - setup on the head's flow: -0.032 ns after its ECO and fix stage, on two endpoints
   (`u_ingress.write_bank[1]` to `u_builder2.request_tag[1]`, a data path of 8.148 ns), and
   one pin over slew at fast; no sign-off run, and `make signoff` from an empty build folder
