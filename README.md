@@ -76,8 +76,8 @@ from the port) and the flow's extraction.
   gate read the same figures as tree A's build (setup -0.200 ns, hold +0.030 ns).
 - The clock skew pass of `flow/eco_clock_skew.tcl`, run ahead of the copies (225eecb),
   routed to 1.235 ns with setup -0.315 ns and hold -0.496 ns, for three causes read
-  register by register; it is no longer sourced. A changed pass (`runs/clock_2_skew_trial.tcl`)
-  on the clock stage's layout routed to 1.293 ns (trial 3; after the ECO, setup -0.075 ns)
+  register by register; it is no longer sourced. A changed pass (`runs/clock_2_skew_trial.tcl` as committed in
+  5982594, with the ECO of 71e3691) on the clock stage's layout routed to 1.293 ns (trial 3; after the ECO, setup -0.075 ns)
   and, with delay cells at early groups, to 1.105 ns and 3.109 ns with the `cfg_clk`
   balance passing (+0.047 ns) and setup -0.136 ns, hold -0.234 ns before an ECO (trial 4).
   The ECO on trial 4 ended at 1.101 ns and 3.102 ns with setup +0.028 ns and hold +0.086 ns
@@ -146,7 +146,7 @@ route with the extraction (`runs/rc_1.rst`), the global-route repair's `rebuffer
 Tried and not taken: a fanout guard in the tree stage's branch balance (route-9), which
 stopped at the route gate at -0.745 ns (`runs/route_9.rst`).
 
-Closed in the current round (commits 3577b87 to the head; figures from the tree runs of
+Closed in the round before this one (commits 3577b87 to 7ef3d13; figures from the tree runs of
 `runs/clock_1.rst`, not from a sign-off run):
 - the register groups of fix-1 read per tap: the builders' gated taps spread over up to
   820 x 681 um and 0.67 ns inside one group, and the tree-stage estimate misses each group
