@@ -267,10 +267,52 @@ module usmac_flow_mgr
   logic update_valid;
   operation_t update_op;
 
+  // Refusals
+  // A continuation whose channel no longer holds its flow's newest dispatch gets nothing and
+  // changes nothing, so it is answered outside the pipeline in a cycle with no update result,
+  // never behind the first claims of the later grants of its flow. The flag is looked up a
+  // cycle ahead, like the locks; a dispatch that arrives in this cycle marks it in the next,
+  // and a continuation that the pipeline takes meanwhile is refused by the update stage.
+  logic [FLOWS-1:0][CHANNEL_BITS-1:0] newest_next;
+  logic [CHANNELS-1:0] superseded;
+  logic [CHANNELS-1:0] refuse_pick;
+  logic refuse_valid;
+
+  always_comb begin
+    newest_next = newest;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      if (dispatch_seen[channel]) newest_next[channel_flow[channel]] = CHANNEL_BITS'(channel);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      superseded <= '0;
+    end else begin
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        superseded[channel] <= newest_next[channel_flow[channel]] != CHANNEL_BITS'(channel);
+      end
+    end
+  end
+
+  always_comb begin
+    refuse_pick = '0;
+    for (int channel = CHANNELS - 1; channel >= 0; channel--) begin
+      if (continue_waiting[channel] && superseded[channel] && !update_valid) begin
+        refuse_pick = '0;
+        refuse_pick[channel] = 1'b1;
+      end
+    end
+  end
+
+  assign refuse_valid = refuse_pick != '0;
+
   // Operation selection
   logic [CHANNELS-1:0] claim_open;
   logic [CHANNELS-1:0] first_eligible;
   logic [CHANNELS-1:0] continue_eligible;
+  logic [CHANNELS-1:0] continue_aged;
+  logic [CHANNELS-1:0] continue_pick;
   logic [CHANNELS-1:0] claim_pick;
   logic pick_claim;
   logic pick_head;
@@ -300,11 +342,34 @@ module usmac_flow_mgr
                             && !(wait_valid && (read_op.kind == OP_CLAIM)
                                  && (read_op.flow == channel_flow[channel]));
       first_eligible[channel] = claim_open[channel] && first_waiting[channel] && !waits_in_order;
-      continue_eligible[channel] = claim_open[channel] && !first_waiting[channel];
+      continue_eligible[channel] = claim_open[channel] && !first_waiting[channel]
+                                   && !superseded[channel];
     end
   end
 
-  // Oldest first claim, else the lowest channel asking for a continuation
+  // Continuations are taken round robin, from the channel after the last one taken. A
+  // continuation that first claims have passed at three starts is aged, and then the
+  // continuations go before the first claims. At most three other builders can have a first
+  // claim at one edge, so grants due together are all taken before it.
+  logic [CHANNEL_BITS-1:0] continue_last;
+  logic [CHANNELS-1:0][1:0] continue_passes;
+
+  always_comb begin
+    int channel;
+    continue_pick = '0;
+    for (int step = CHANNELS; step >= 1; step--) begin
+      channel = (int'(continue_last) + step) % CHANNELS;
+      if (continue_eligible[channel]) begin
+        continue_pick = '0;
+        continue_pick[channel] = 1'b1;
+      end
+    end
+    for (int index = 0; index < CHANNELS; index++) begin
+      continue_aged[index] = continue_passes[index] == 2'd3;
+    end
+  end
+
+  // Oldest first claim, unless an aged continuation can go; else the next continuation
   always_comb begin
     logic older_waiting;
     claim_pick = '0;
@@ -315,13 +380,8 @@ module usmac_flow_mgr
       end
       claim_pick[channel] = first_eligible[channel] && !older_waiting;
     end
-    if (first_eligible == '0) begin
-      for (int channel = CHANNELS - 1; channel >= 0; channel--) begin
-        if (continue_eligible[channel]) begin
-          claim_pick = '0;
-          claim_pick[channel] = 1'b1;
-        end
-      end
+    if ((first_eligible == '0) || ((continue_eligible & continue_aged) != '0)) begin
+      claim_pick = continue_pick;
     end
   end
 
@@ -330,7 +390,25 @@ module usmac_flow_mgr
   assign pick_append = can_issue && !pick_claim && !pick_head && append_held;
 
   assign claim_taken = pick_claim ? (claim_pick & first_waiting) : '0;
-  assign continue_taken = pick_claim ? (claim_pick & ~first_waiting) : '0;
+  assign continue_taken = (pick_claim ? (claim_pick & ~first_waiting) : '0) | refuse_pick;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      continue_last <= '0;
+      continue_passes <= '0;
+    end else begin
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        if (continue_taken[channel] && !refuse_pick[channel]) continue_last <= CHANNEL_BITS'(channel);
+        if (!continue_waiting[channel] || continue_taken[channel]) begin
+          continue_passes[channel] <= '0;
+        end else if ((claim_taken != '0) && continue_eligible[channel]
+                     && (continue_passes[channel] != 2'd3)) begin
+          continue_passes[channel] <= continue_passes[channel] + 2'd1;
+        end
+      end
+    end
+  end
+
   assign head_write_ready = pick_head;
 
   // Append slot
@@ -555,15 +633,19 @@ module usmac_flow_mgr
       frame_link_valid <= 1'b0;
     end else begin
       for (int channel = 0; channel < CHANNELS; channel++) begin
-        claim_resp_valid[channel] <= update_valid && (update_op.kind == OP_CLAIM)
-                                     && (update_op.channel == CHANNEL_BITS'(channel));
+        claim_resp_valid[channel] <= (update_valid && (update_op.kind == OP_CLAIM)
+                                      && (update_op.channel == CHANNEL_BITS'(channel)))
+                                     || refuse_pick[channel];
       end
       walk_start_valid <= update_valid && needs_walk;
       frame_link_valid <= update_valid && (update_op.kind == OP_APPEND) && (row.depth != '0);
     end
   end
 
+  // A refusal comes only in a cycle with no update result, and the builder reads nothing but
+  // the byte count of an empty continuation.
   always_ff @(posedge clk) begin
+    if (refuse_valid) claim_count <= '0;
     if (update_valid) begin
       claim_count <= claim_bytes[14:0];
       claim_resp_cell <= row.head;

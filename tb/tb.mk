@@ -2,7 +2,7 @@
 
 TB_BUILD ?= build/tb
 TB_RUNS := workload latency bonded reset_core reset_cfg fill_flow head_states short_grants walk_release \
-	four_flows late collision slot_stress
+	four_flows late collision slot_stress continuation_wait
 TB_PERIOD_NS ?= 8.138
 TB_SEED ?= 1
 

@@ -2252,6 +2252,73 @@ module usmac_tb;
     endcase
   endfunction
 
+  // Continuations behind later grants of their flow
+  // Grants of one flow with no frame queued: each segment's claim returns nothing, so a segment
+  // of 9 bytes or more asks for a continuation and then pads. Later grants of the flow keep
+  // coming on the other channels, released as fast as their builders allow, and every
+  // continuation must still be answered, ahead of their first claims, so that the longest pause
+  // inside a segment stays bounded. First channel 0 with one 16-byte grant behind 600
+  // header-only grants on channels 1 to 3, then 2,500 grants of 8 to 16 bytes on all four.
+  // The limit is the 18-cycle answer of a continuation and the 4 cycles from the answer to
+  // the next pad word at the port.
+  localparam int CONTINUATION_PAUSE_LIMIT = 22;
+
+  function automatic int segment_pause(segment item);
+    int worst = 0;
+    for (int i = 4; i < item.byte_cycle.size(); i += 4)
+      if (int'(item.byte_cycle[i] - item.byte_cycle[i - 4]) > worst)
+        worst = int'(item.byte_cycle[i] - item.byte_cycle[i - 4]);
+    return worst;
+  endfunction
+
+  task automatic test_continuation_wait();
+    logic [23:0] due;
+    int first;
+    int count;
+    int worst;
+    segment item;
+
+    strict_timing = 1;
+    due = time_in(0);
+    first = grant_number;
+    offer_grant(0, 5, 16, due);
+    for (int k = 0; k < 600; k++)
+      offer_grant(1 + k % 3, 5, 8, due);
+    wait_channels_idle();
+    item = grant_by_number(first);
+    if (item == null || item.bytes.size() != 16) begin
+      error("channel 0's 16-byte grant was not sent whole");
+    end else begin
+      worst = segment_pause(item);
+      $display("FIGURE continuation_pause_cycles %0d", worst);
+      if (worst > CONTINUATION_PAUSE_LIMIT)
+        error($sformatf("channel 0's segment paused %0d cycles between two words behind later grants of its flow, limit %0d",
+                        worst, CONTINUATION_PAUSE_LIMIT));
+    end
+
+    first = grant_number;
+    for (int k = 0; k < 2500; k++)
+      offer_grant(k % CHANNELS, 5, $urandom_range(16, 8), time_past());
+    wait_channels_idle();
+    worst = 0;
+    count = 0;
+    for (int number = first; number < first + 2500; number++) begin
+      item = grant_by_number(number);
+      if (item == null || item.bytes.size() != item.length)
+        continue;
+      count++;
+      if (segment_pause(item) > worst)
+        worst = segment_pause(item);
+    end
+    $display("FIGURE continuation_pause_load_cycles %0d", worst);
+    if (count != 2500)
+      error($sformatf("only %0d of 2500 grants of one flow on four channels were sent whole", count));
+    if (worst > CONTINUATION_PAUSE_LIMIT)
+      error($sformatf("a segment of one flow on four channels paused %0d cycles between two words, limit %0d",
+                      worst, CONTINUATION_PAUSE_LIMIT));
+    drain_and_check();
+  endtask
+
   task automatic stress_round(int cycles);
     longint stop = cycle + cycles;
     while (cycle < stop) begin
@@ -2374,6 +2441,37 @@ module usmac_tb;
     drain_and_check();
   endtask
 
+  // Continuation round trip
+  // Every continuation or poll is answered within 18 cycles of the builder's request. At
+  // most three first claims and three other continuations go ahead of it, each start two
+  // cycles after the one before, behind one operation in flight, and its own result comes
+  // four cycles after its start.
+`ifdef INTERNAL_CHECKS
+  localparam int CONTINUATION_WAIT_LIMIT = 18;
+  longint continuation_asked [CHANNELS];
+  int continuation_worst;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      foreach (continuation_asked[channel])
+        continuation_asked[channel] = -1;
+    end else if (monitors_on && !finished) begin
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        if (dut.claim_resp_valid[channel] && continuation_asked[channel] >= 0) begin
+          if (int'(cycle - continuation_asked[channel]) > continuation_worst)
+            continuation_worst = int'(cycle - continuation_asked[channel]);
+          continuation_asked[channel] = -1;
+        end
+        if (dut.claim_valid[channel])
+          continuation_asked[channel] = cycle;
+        if (continuation_asked[channel] >= 0 && cycle - continuation_asked[channel] == CONTINUATION_WAIT_LIMIT + 1)
+          error($sformatf("channel %0d: continuation asked in cycle %0d not answered within %0d cycles", channel,
+                          continuation_asked[channel], CONTINUATION_WAIT_LIMIT));
+      end
+    end
+  end
+`endif
+
   // Watchdog
   initial begin
     wait (monitors_on);
@@ -2392,6 +2490,9 @@ module usmac_tb;
     $display("%0d pad runs followed by data, at most %0d pad words after a frame was complete",
              board.pad_runs_before_data, board.pad_words_worst);
     $display("FIGURE cycles %0d", cycle);
+`ifdef INTERNAL_CHECKS
+    $display("FIGURE continuation_wait_cycles %0d", continuation_worst);
+`endif
     if (board.errors) begin
       for (int channel = 0; channel < CHANNELS; channel++)
         if (channel_queue[channel].size())
@@ -2545,6 +2646,7 @@ module usmac_tb;
       "zero_pair": test_zero_pair();
       "slot_stress": test_slot_stress();
       "slot_wrap": test_slot_wrap();
+      "continuation_wait": test_continuation_wait();
       default: board.error($sformatf("no run named %s", test_name));
     endcase
     finish_run();
