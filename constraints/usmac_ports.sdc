@@ -12,19 +12,24 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Budgets count from the mean clock arrival at the registers, which the tree only fixes once it is built.
+# Clock reference
+# Budgets count from the mean clock arrival at the registers, which the tree only fixes once it is built. Here a
+# reference register carries that arrival, so no latency is added. The hand-off views replace these four lines with
+# the layout's means as numbers, against the clock edge at the port.
 source /opt/signoff/sdc.tcl
 set core_arrival [at_mean_arrival clk]
 set register_arrival [at_mean_arrival cfg_clk]
+set port_latency {clk 0.0 cfg_clk 0.0}
 
 proc set_port_budget {arrival budget inputs outputs} {
+  set latency [dict get $::port_latency [lindex $arrival 1]]
   if {[llength $inputs]} {
-    set_input_delay {*}$arrival -max $budget $inputs
-    set_input_delay {*}$arrival -min 0.0 $inputs
+    set_input_delay {*}$arrival -max [expr {$latency + $budget}] $inputs
+    set_input_delay {*}$arrival -min $latency $inputs
   }
   if {[llength $outputs]} {
-    set_output_delay {*}$arrival -max $budget $outputs
-    set_output_delay {*}$arrival -min 0.0 $outputs
+    set_output_delay {*}$arrival -max [expr {$budget - $latency}] $outputs
+    set_output_delay {*}$arrival -min [expr {-$latency}] $outputs
   }
 }
 
@@ -50,7 +55,7 @@ set_port_budget $register_arrival 6.5 \
 # Resets
 # Both resets assert asynchronously and are released through a two-flop synchroniser in their own domain,
 # so their path to the synchronisers is bounded to one core period instead of timed to a clock edge, and has no hold check.
-set_input_delay {*}$core_arrival 0.0 [get_ports rst_n]
-set_input_delay {*}$register_arrival 0.0 [get_ports cfg_rst_n]
+set_port_budget $core_arrival 0.0 [get_ports rst_n] {}
+set_port_budget $register_arrival 0.0 [get_ports cfg_rst_n] {}
 set_max_delay 8.138 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]

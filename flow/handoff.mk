@@ -124,14 +124,65 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval \
 endif
 
 # Constraints
-# The common port constraints are written into each mode's file, so that the view stands alone.
-$(HANDOFF_DIR)/usmac_%.sdc: constraints/usmac_%.sdc constraints/usmac_ports.sdc
+# The common port constraints are written into each mode's file, so that the view stands alone. Their clock reference
+# lines source the sign-off tool's helper, so they are replaced by the register means of the final layout at each
+# corner, from the ports sessions, and the budgets then count from the clock edge at the port. Any other source line
+# fails the rule.
+HANDOFF_REFERENCE = source /opt/signoff/sdc.tcl|set core_arrival [at_mean_arrival clk]|set register_arrival [at_mean_arrival cfg_clk]|set port_latency {clk 0.0 cfg_clk 0.0}
+
+define handoff_sdc
+import re, sys
+mode, ports, reference, commit, *tables = sys.argv[1:]
+means = {}
+for table in tables:
+    corner = re.fullmatch(r".*usmac_(\w+)_ports\.txt", table).group(1)
+    for line in open(table):
+        if line.startswith("reference "):
+            words = line.split()
+            means.setdefault(corner, {})[words[1]] = float(words[5])
+    if sorted(means.get(corner, {})) != ["cfg_clk", "clk"]:
+        sys.exit(f"{table} gives no register mean for both clk and cfg_clk")
+replaced = [
+    "# Clock reference of the final layout",
+    "# Register means at each corner, without derates (ns). Set usmac_corner to slow, typ or fast before reading this",
+    "# file, which uses slow otherwise.",
+    "if {![info exists usmac_corner]} { set usmac_corner slow }",
+    "set usmac_means {" + " ".join(f"{corner} {{clk {means[corner]['clk']:.4f} cfg_clk {means[corner]['cfg_clk']:.4f}}}"
+                                  for corner in sorted(means)) + "}",
+    "set core_arrival {-clock clk}",
+    "set register_arrival {-clock cfg_clk}",
+    "set port_latency [dict get $$usmac_means $$usmac_corner]",
+]
+port_lines = open(ports).read().splitlines()
+lines = reference.split("|")
+starts = [i for i in range(len(port_lines)) if port_lines[i:i + len(lines)] == lines]
+if len(starts) != 1:
+    sys.exit(f"{ports} holds the clock reference lines {len(starts)} times, not once")
+start = starts[0]
+while start > 0 and port_lines[start - 1].startswith("#"):
+    start -= 1
+port_lines[start:starts[0] + len(lines)] = replaced
+mode_lines = open(mode).read().splitlines()
+if mode_lines.count(f"source {ports}") != 1:
+    sys.exit(f"{mode} sources {ports} {mode_lines.count(f'source {ports}')} times, not once")
+index = mode_lines.index(f"source {ports}")
+name = re.fullmatch(r".*usmac_(\w+)\.sdc", mode).group(1)
+print(f"# usmac {name} mode, from {mode} and {ports} at commit {commit}, with the register means of the final layout")
+print("\n".join(mode_lines[:index] + port_lines + mode_lines[index + 1:]))
+endef
+
+$(HANDOFF_DIR)/usmac_func.sdc $(HANDOFF_DIR)/usmac_shift.sdc: export handoff_sdc := $(handoff_sdc)
+
+$(HANDOFF_DIR)/usmac_%.sdc: constraints/usmac_%.sdc constraints/usmac_ports.sdc \
+  $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/usmac_%_ports.txt)
 	@mkdir -p $(@D) $(HANDOFF_WORK)
-	{ echo "# usmac $* mode, from $< and constraints/usmac_ports.sdc at commit $(HANDOFF_COMMIT)"; \
-	  sed -e '/^source constraints\/usmac_ports.sdc$$/{r constraints/usmac_ports.sdc' -e 'd}' $<; } > $@.new
-	! grep -q '^source constraints/' $@.new
+	python3 -c "$$handoff_sdc" $< constraints/usmac_ports.sdc '$(HANDOFF_REFERENCE)' '$(HANDOFF_COMMIT)' \
+	  $(filter %_ports.txt,$^) > $@.new
+	! grep -q '^[[:space:]]*source[[:space:]]' $@.new
+	! grep -q 'at_mean_arrival\|mean_clock_arrival\|/opt/signoff' $@.new
 	mv $@.new $@
-	echo "$< with constraints/usmac_ports.sdc written in" > $(HANDOFF_WORK)/$(@F).source
+	echo "$< with constraints/usmac_ports.sdc written in and the register means of $(HANDOFF_DB)" \
+	  > $(HANDOFF_WORK)/$(@F).source
 
 # Pin order
 # The pin-order file is handed off once every edge of the database is seen to follow it.
