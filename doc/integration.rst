@@ -241,9 +241,9 @@ it is in reset. When ``test_mode`` is 1, both are held inactive inside.
        the PHY sees a burst cut off without ``burstN_last`` and must discard
        it, the MAP parser must send again any grant it still needs, and the
        host DMA starts again with a new frame. After release the core builds
-       its free list and flow table (about 520 ``clk`` cycles, an estimate)
-       before ``host_tready`` and ``grant_ready`` rise. The register file keeps
-       its values.
+       its free list and flow table before ``host_tready`` and ``grant_ready``
+       rise, which takes the time given under Resets in the Dervio-USMAC
+       Interface document. The register file keeps its values.
    * - ``cfg_rst_n``
      - The registers return to their reset values, every AXI4-Lite ready and
        valid output is low, and a transaction in progress is abandoned without

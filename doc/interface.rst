@@ -206,12 +206,15 @@ the first beat of a frame. The block does not check these rules, and a frame
 that breaks them gives undefined data on the burst ports.
 
 A frame longer than 2,047 bytes is dropped whole and counted in
-``FRAMES_DROPPED``. Every other frame is appended to its flow a few cycles
-after its last beat is accepted and counted in ``FRAMES_IN``, and only from then
-on can a claim take it. ``host_tready``
-falls when the buffer has no free cell left for the next beat and rises again
-as segments free cells. It can also drop for a few cycles when a run of
-one-beat frames outpaces cell allocation.
+``FRAMES_DROPPED``. Every other frame is appended to its flow 4 to 6 ``clk``
+cycles after its last beat is accepted, unless that beat is held as described
+below, and counted in ``FRAMES_IN``. Only from then on can a claim take it.
+
+When the buffer has no free cell for the next beat, up to two more beats are
+accepted and held, and ``host_tready`` stays low until segments free a cell. A
+frame whose last beat is held this way is appended once that cell is free.
+``host_tready`` can also drop for a few cycles when a run of one-beat frames
+outpaces cell allocation.
 
 Grant link and release
 ======================
@@ -242,8 +245,14 @@ Grant format
 A grant moves when ``grant_valid`` and ``grant_ready`` are both high at a
 rising edge of ``clk``. ``grant_ready`` is high once the core is ready and while
 every channel has at least two free entries of its 256 in the grant table. It
-can also drop for a single cycle when a table read loses to a write.
-Grants of one channel are kept and released in arrival order.
+can also drop for up to two cycles when a table read loses to writes into the
+same table. Grants of one channel are kept and released in arrival order.
+
+Besides its table, a channel holds two grants read ahead and two in its
+builder's slot. A channel that releases none therefore accepts 260 grants, after
+which ``grant_ready`` stays low. When several channels fill at once,
+``grant_ready`` falls as soon as the first of them is full, so each takes fewer
+(258 to 259 each when all four fill together).
 
 Release rule
 ------------
@@ -266,9 +275,14 @@ enabled.
 
 The builder becomes idle once the last word of its previous segment has been
 formed, the walk of its claim has finished and every cell it read has been
-released. It can therefore take the next grant while that word still waits for
-``burstN_ready``. The ``LATE_n`` count of a grant whose release time falls
-within 2 cycles of that edge can go either way.
+released, or parked for the builder that still holds it. It can therefore take
+the next grant while that word still waits for ``burstN_ready``. With
+``burstN_ready`` high, the builder is idle at the earliest at the edge at which
+the last word is taken and, without contention, at the latest 32 cycles after
+it. The wait beyond that edge is for cell releases, which take 2 cycles each,
+and a builder has at most 16 outstanding. The ``LATE_n`` count of a grant whose
+release time falls within 2 cycles of the edge at which the builder becomes
+idle can go either way.
 
 At release the grant is counted in ``DISPATCHED_n``. A length of 0 to 7 is also
 counted in ``SHORT_n``, and a length above the channel's maximum burst length
@@ -315,8 +329,18 @@ A word moves when ``burstN_valid`` and ``burstN_ready`` are both high. While
 ``burstN_valid`` is high and ``burstN_ready`` is low, data, keep and last hold.
 ``burstN_valid`` can drop between the words of a grant, which the PHY must
 accept. It drops while the next data word is not yet staged, and while a
-continuation claim is outstanding, because no pad word is formed then. A grant
-of length 0 sends nothing.
+continuation claim is outstanding, because no pad word is formed then. Without
+contention and with a first claim of at least 8 bytes, ``burstN_valid`` is low
+for 12 to 13 cycles between the second header word and the first payload word.
+It is low for up to 18 cycles when the segment starts in the last 8-byte word of
+a cell and fewer than 8 of its bytes lie in that word, because the next cell's
+descriptor is read only then. A segment whose claim needs a walk reads at most
+16 cells and part of the 17th before the walk has ended, because a builder
+holds at most 16 cell releases and releases wait for the walk. A long claim
+therefore pauses the segment. For example, one channel alone with a
+16,383-byte claim that leaves bytes queued pauses for 252 cycles, and four
+channels with claims of 6,000 to 6,600 bytes at once pause for 196 to 232
+cycles each. A grant of length 0 sends nothing.
 
 Segment content
 ---------------
@@ -336,12 +360,12 @@ Segment content
        then pad bytes until ``length`` bytes have gone
 
 The pad byte is the channel's ``PROFILE_n`` pad field, by default 0xFF (the
-DOCSIS stuff byte, which a receiver skips between frames). The frame bytes of
-one flow are carried in queue order across its segments, taken in
-sequence-number order. The last frame of a segment is cut where the grant
-ends, and the next segment of that flow, on any channel, carries on from the
-byte after the cut. Within a segment, frames that are queued in time are
-packed back to back with no gap.
+DOCSIS stuff byte, which a receiver skips between frames). A segment uses the
+pad byte in force at its release throughout. The frame bytes of one flow are
+carried in queue order across its segments, taken in sequence-number order. The
+last frame of a segment is cut where the grant ends, and the next segment of
+that flow, on any channel, carries on from the byte after the cut. Within a
+segment, frames that are queued in time are packed back to back with no gap.
 
 When the flow has no whole frame queued, the segment carries a pad run. A pad
 run starts where a frame ends, or at the first payload byte (segment byte 8)
@@ -354,12 +378,12 @@ the last may be cut at the end of the grant) with pad runs between them, and
 pad at the end.
 
 While a segment pads, its builder looks at the flow again after every 32 pad
-words. Once a frame of the flow has been appended (a few cycles after its last
-beat is accepted), the segment forms at most 32 more pad words before that
-frame starts, provided that at least 4 bytes of the grant are left and no later
-grant of the flow has been dispatched. Up to two words formed earlier may still
-be waiting at the port. Once a later grant of the flow has been dispatched, the
-earlier segment takes no more frame bytes and pads to its end.
+words. Once a frame of the flow has been appended (Host stream), the segment
+forms at most 32 more pad words before that frame starts, provided that at
+least 4 bytes of the grant are left and no later grant of the flow has been
+dispatched. Up to two words formed earlier may still be waiting at the port.
+Once a later grant of the flow has been dispatched, the earlier segment takes
+no more frame bytes and pads to its end.
 
 The queue only holds whole frames, so a segment whose data stops before its
 room is full always stops at a frame end.
@@ -395,8 +419,8 @@ Byte k of the segment (k = 0 to 7) is bits 8k+7 to 8k of the 64-bit header H.
      - the flow's queued bytes after the segment's first claim (bit 47 is 0)
    * - 63:48
      - HCS
-     - CRC-16 of header bytes 0 to 5, with byte 6 = HCS[15:8] and byte 7 =
-       HCS[7:0]
+     - CRC-16 of header bytes 0 to 5, sent most significant byte first, so
+       byte 6 (H[55:48]) is HCS[15:8] and byte 7 (H[63:56]) is HCS[7:0]
 
 The payload room of a segment is ``length`` - 8. At the moment of the claim
 the offset is 0 when the flow stands at the start of a frame or has nothing
@@ -556,10 +580,11 @@ writes, and bits of a read-write register that are not listed read 0.
 
 Here n is the channel, 0 to 3. The counters and ``STATUS`` live in the core,
 reset with ``rst_n`` and are read directly across the synchronous clock
-boundary. The ingress keeps one cell in hand for the next frame from a few
-cycles after initialisation on, so with no frame stored ``STATUS`` shows 511
-free cells, and with the buffer full it shows 1. It shows 512 only while the
-core is in reset or initialising and for those few cycles after bit 0 rises.
+boundary. ``TIMEBASE`` keeps following the ``timebase`` port while ``rst_n`` is
+low. The ingress keeps one cell in hand for the next frame whenever at least two
+cells are free, so at rest ``STATUS`` shows 511 less the cells that hold frame
+bytes, and at least 1. It shows 512 only while the core is in reset or
+initialising and for the first 4 ``clk`` cycles after bit 0 rises.
 
 The core uses working copies of ``DISPATCH_LEAD`` and the four ``PROFILE_n``
 registers. A write reaches the copy within 8 ``clk`` cycles after the
@@ -592,8 +617,8 @@ releases two cycles of its own clock after the pin rises.
    * - ``rst_n`` released
      - The core builds its free list, clears the flow table and reloads the
        working copies from the register file, then sets ``STATUS`` bit 0 and
-       raises ``host_tready`` and ``grant_ready``. This takes about 520
-       ``clk`` cycles (estimate).
+       raises ``host_tready`` and ``grant_ready``. They rise 515 ``clk``
+       cycles after ``rst_n`` rises.
      - No change.
    * - ``cfg_rst_n`` low alone
      - Keeps dispatching with its working copies, and the counters keep

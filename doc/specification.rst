@@ -189,10 +189,13 @@ of one frame and the start of the next. The last frame of a segment is cut
 where the grant ends, and a later segment carries the rest.
 
 When the claim runs out while the grant still has room, the builder asks for a
-continuation claim as soon as it has requested the last claimed word. The
-staged entries cover the round trip, so a frame that was queued meanwhile
-follows the previous one with no gap. A continuation that returns 0 means the
-queue has run dry. The builder then fills the rest of the current word with
+continuation claim as soon as it has requested the last claimed word. A frame
+that was queued meanwhile follows the previous one with no pad byte between
+them. At 8 entries the staged words do not cover the round trip, so without
+contention ``burstN_valid`` drops for 7 to 10 cycles at that boundary when the
+segment holds at least 64 bytes of the frame before it. After a shorter part of
+that frame the drop is longer. A continuation that returns 0 means the queue
+has run dry. The builder then fills the rest of the current word with
 pad bytes, sends whole pad words while nothing is staged, and after every 32
 pad words polls the flow with another continuation for all the bytes the grant
 still has to send. No pad word is formed between the poll and its response, so
@@ -364,7 +367,7 @@ wait is contention on the flow and is outside the dispatch latency limit. A
 claim of C cells keeps its flow locked for about 2C cycles when its walk runs
 alone, and longer when walks of other flows share the engine. For example, one
 flow granted on all four channels in one cycle with claims of 2 KB (32 cells)
-makes the fourth grant wait about 200 cycles for three walks.
+makes the fourth grant wait about 250 cycles for three walks.
 
 Flow manager pipeline
 ---------------------
@@ -778,10 +781,10 @@ clears the 64 flow rows, then reloads the working copies. The host stream and
 the grant link stay closed until it is done.
 
 A few cycles after the free list is built, the ingress takes one cell in hand
-for the next frame, and from then on it always holds one. The free count in
-``STATUS`` therefore reads 512 only during reset and initialisation and for
-those few cycles. With no frame stored it reads 511, and with the buffer full
-it reads 1.
+for the next frame, and it holds one whenever at least two cells are free. The
+free count in ``STATUS`` therefore reads 512 only during reset and
+initialisation and for those few cycles. With no frame stored it reads 511,
+and with the buffer full it reads 1.
 
 Timing plan
 ===========
