@@ -9,7 +9,7 @@ burst ports to the upstream PHY. It is one flat block, `usmac`, in IHP SG13G2 at
 
 ![Routed layout](doc/usmac_layout.png)
 
-Routed layout of fix-1, the signed-off layout (tree 8's route, its ECO eco-11 and the fix
+Routed layout of fix-1, the layout of Release 1.0 (tree 8's route, its ECO eco-11 and the fix
 stage; flow of commit cba8046, RTL of 2f8dc3b; `make doc-image` on that layout at commit
 0258bd0): banks in two mirrored columns facing their pin channels, grant tables along the
 north edge, the flow table above the link RAM in the centre strip, the crossbar below them,
@@ -19,19 +19,18 @@ the cell area filled, since fill cells cover every free site. The IR maps of sig
 
 ## Targets
 
-Release 1.0 of usmac is **signed off**: `make signoff` on commit 0258bd0 (run signoff-11) gives
-SIGNOFF PASS on the layout fix-1, with every check of the `signoff` command passed or not
-applicable. Fix-1 is tree 8's route (route-8), its ECO eco-11 and a fix stage after it
-(`make eco` with the flow of cba8046, `runs/eco_11.rst`). The project's own clock targets
-of the specification are not met on it: `make clock-check` fails on clock skew, insertion,
-two banks' early branch and the `cfg_clk` balance, which sign-off does not judge, and
-`make signoff` therefore exits with an error after its own checks (see What is closed and
-what is open). Each row names its run; where a row gives two layouts, fix-1's figure comes
-first.
+Release 1.0 of usmac is **not signed off**. `make signoff` on commit 0258bd0 (run
+signoff-11) gives SIGNOFF PASS on its layout fix-1, with every check of the `signoff` command
+passed or not applicable, but the project's own clock checks fail on it. `make clock-check`
+fails on clock skew, insertion, two banks' early branch and the `cfg_clk` balance, which
+sign-off does not judge, so `make signoff` exits with an error after its own checks (see
+What is closed and what is open). Fix-1 is tree 8's route (route-8), its ECO eco-11 and a
+fix stage after it (`make eco` with the flow of cba8046, `runs/eco_11.rst`). Each row names
+its run; where a row gives two layouts, fix-1's figure comes first.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, workload run | 8.0 bytes/cycle | 8.000 | signoff-11 |
+| Throughput, workload run | 7 bytes/cycle at 8 staging entries (specification, Staging FIFO). Sign-off holds the stricter goal of 8.0. | 8.000 | signoff-11 |
 | Dispatch to first burst word, without contention | 12 cycles | 10 in the latency run (signoff-11); 11 behind one zero-length grant (`make sim` at b853286) | signoff-11, `make sim` |
 | Bench runs, RTL | all pass | 16 of 16 items (twelve runs) | signoff-11 |
 | Line and branch coverage | 90% | 99.856% and 99.323% | signoff-11 |
@@ -97,10 +96,11 @@ empty build folder rebuild fix-1 and its sign-off.
 
 Release 1.0 is commit 0258bd0 and the layout fix-1 that the flow builds from it.
 
-- Signed off: every check of the `signoff` command, by `make signoff` on 0258bd0
-  (signoff-11, SIGNOFF PASS, recorded in `runs/signoff.csv`), and the release bars by
-  `signoff run signoff/usmac.toml --release` on the same layout (release-1, SIGNOFF PASS,
-  `runs/eco_11.rst`).
+- Not signed off, because the project's own clock checks fail on fix-1 and `make signoff`
+  exits with an error. Every check of the `signoff` command passes, by `make signoff` on
+  0258bd0 (signoff-11, SIGNOFF PASS, recorded in `runs/signoff.csv`), and so do the release
+  bars by `signoff run signoff/usmac.toml --release` on the same layout (release-1, SIGNOFF
+  PASS, `runs/eco_11.rst`).
 - Open: the specification's clock targets that the project's own `make clock-check` judges
   (clock skew 1.584 ns and insertion 3.544 ns against 0.6 and 3.0 ns; banks 1 and 2 at
   0.555 and 0.575 ns ahead against an early-branch window of 0.6 to 1.0 ns; the `cfg_clk`
