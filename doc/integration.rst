@@ -331,7 +331,8 @@ the block. The minimum delay is 0 ns. The ports are timed with an
 
 With the timing models, a budget B at a corner whose register mean is L
 becomes an input delay of L + B (at least L) and an output delay of B - L
-(at least -L) against the clock edge at the block's pins. For example,
+(at least -L) against the clock edge at the block's pins. The handed-off SDC
+files give the budgets in this form. For example,
 ``host_tvalid`` at the slow corner gets an input delay of 2.500 + 3.7 =
 6.200 ns (fix-1). The chip must time the models with propagated clocks, because the
 block's insertion is in their clock tree arcs. With ideal clocks OpenSTA
@@ -466,8 +467,11 @@ compare them with the built ones.
        session; it fails beyond 0.010 ns
    * - ``usmac_func.sdc``, ``usmac_shift.sdc``
      - the block constraints of each mode, with the common port constraints
-       written in
-     -
+       written in and their clock reference given as the register means of
+       the final layout at each corner, from the ports sessions. Set
+       ``usmac_corner`` to ``slow``, ``typ`` or ``fast`` before reading a
+       file (``slow`` otherwise). No line sources another file
+     - the step fails on a ``source`` line or a corner without both means
    * - ``usmac.pins``
      - the pin-order file, once the database is seen to follow it
      - the same step

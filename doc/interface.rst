@@ -329,7 +329,10 @@ A word moves when ``burstN_valid`` and ``burstN_ready`` are both high. While
 ``burstN_valid`` is high and ``burstN_ready`` is low, data, keep and last hold.
 ``burstN_valid`` can drop between the words of a grant, which the PHY must
 accept. It drops while the next data word is not yet staged, and while a
-continuation claim is outstanding, because no pad word is formed then. Without
+continuation claim is outstanding, because no pad word is formed then. A
+continuation or poll is answered within 18 cycles of its request, whatever
+claims arrive, so when it returns nothing the next pad word comes at most 22
+cycles after the word before it. Without
 contention and with a first claim of at least 8 bytes, ``burstN_valid`` is low
 for 12 to 13 cycles between the second header word and the first payload word.
 It is low for up to 18 cycles when the segment starts in the last 8-byte word of
@@ -660,7 +663,13 @@ Requests that meet
    * - a continuation or poll and a new dispatch of the same flow
      - The continuation is refused once a later grant of that flow has been
        dispatched, a short grant included, and the rest of the earlier
-       segment is pad.
+       segment is pad. It is answered before the later grant's first claim,
+       however many later grants follow.
+   * - a continuation or poll and first claims of other flows
+     - First claims go first until three have gone ahead of the continuation,
+       which then goes before the next one. A grant whose first claim meets
+       such a continuation waits 2 cycles longer for each, which is contention
+       outside the latency limit.
    * - claims of different flows while one flow is locked
      - A claim of an unlocked flow can be served before an older claim that
        waits on a lock.

@@ -194,7 +194,7 @@ that was queued meanwhile follows the previous one with no pad byte between
 them. At 8 entries the staged words do not cover the round trip, so without
 contention ``burstN_valid`` drops for 7 to 10 cycles at that boundary when the
 segment holds at least 64 bytes of the frame before it. After a shorter part of
-that frame the drop is longer. A continuation that returns 0 means the queue
+that frame the drop is longer, up to 22 cycles. A continuation that returns 0 means the queue
 has run dry. The builder then fills the rest of the current word with
 pad bytes, sends whole pad words while nothing is staged, and after every 32
 pad words polls the flow with another continuation for all the bytes the grant
@@ -286,8 +286,15 @@ Claims in dispatch order
    first. It serves the oldest first claim whose flow is not locked, whose
    builder has no walk running and which has no older claim of the same flow
    ahead of it. A claim of another flow can pass a claim that waits on a lock,
-   which keeps the order within each flow. Continuations are served when no
-   first claim can go.
+   which keeps the order within each flow. A continuation belongs to a segment
+   that was dispatched before every first claim of its flow still waiting, so
+   it is never held behind them (see the next rule). Among claims of different
+   flows, first claims go ahead of continuations, but a continuation that first
+   claims have passed at three starts goes ahead of the next one, and
+   continuations are taken round robin. At most three other builders can have a
+   first claim, so grants due at the same edge are all taken before an aged
+   continuation, and every continuation or poll is answered within 18 cycles of
+   its request.
 
 Continuation refused after a later dispatch
    The flow manager records, per flow, the channel that dispatched its newest
@@ -295,7 +302,10 @@ Continuation refused after a later dispatch
    A continuation whose channel is not named there when it is served returns
    0 and changes nothing. Polls are refused the same way, so the earlier
    segment pads to its end. Without this rule the earlier segment could take
-   bytes that belong after the later segment's sequence number.
+   bytes that belong after the later segment's sequence number. Since such a
+   continuation needs no table row, it is answered outside the pipeline in the
+   first cycle without an update result, one cycle after the record has moved,
+   and it never waits for the later first claims.
 
 Frees wait for the walk
    A builder frees no cell while ``walk_busy`` is high, because the walk still
@@ -402,8 +412,14 @@ update takes that result in place of the captured row when the flows match.
 Claims go first because they are on the dispatch latency path. Each builder
 has at most one claim waiting and none while its walk is busy, so head writes
 and appends cannot be starved. Among claims, the oldest first claim goes
-first, and continuations are served, lowest channel first, only when no first
-claim can go. A claim is held back while:
+first, and the next continuation in round-robin order goes when no first claim
+can go. A continuation that first claims have passed at three starts at which
+it could go is aged, and the continuations then go ahead of the first claims.
+A continuation refused after a later dispatch takes no start at all. With one
+operation in flight, three first claims and three other continuations ahead
+of it, a continuation starts at most 13 cycles after it arrives and its
+response comes 4 cycles after the start, which gives the 18 cycles from the
+builder's request. A claim is held back while:
 
 * its flow is locked,
 * the lock of its flow is being written (a lock is decided in the update of a
