@@ -65,7 +65,8 @@
       "+test=walk_release",
       "+test=four_flows",
       "+test=late",
-      "+test=collision"
+      "+test=collision",
+      "+test=continuation_wait"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2316,7 +2316,34 @@ module usmac_tb;
     if (worst > CONTINUATION_PAUSE_LIMIT)
       error($sformatf("a segment of one flow on four channels paused %0d cycles between two words, limit %0d",
                       worst, CONTINUATION_PAUSE_LIMIT));
+    poll_every_flow();
     drain_and_check();
+  endtask
+
+  // Polls of every flow on every channel
+  // Each segment starts with nothing queued for its flow, so it pads and polls, and its frame is
+  // queued once the header has gone. The next poll must take the frame, since no later grant of
+  // the flow is dispatched. A poll refused by mistake pads the segment to its end, which the
+  // scoreboard's bound on pad words after a complete frame fails.
+  task automatic poll_every_flow();
+    for (int round = 0; round < FLOWS; round++) begin
+      int first = grant_number;
+      longint started = cycle;
+      for (int channel = 0; channel < CHANNELS; channel++)
+        offer_grant(channel, (round + 16 * channel) % FLOWS, 400, time_past());
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        segment item = grant_by_number(first + channel);
+        while ((item == null || item.first_valid_cycle < 0) && cycle - started < 2000) begin
+          @(posedge clk);
+          item = grant_by_number(first + channel);
+        end
+        if (item == null || item.first_valid_cycle < 0)
+          error($sformatf("poll round %0d: channel %0d never started its segment", round, channel));
+      end
+      for (int channel = 0; channel < CHANNELS; channel++)
+        queue_frame((round + 16 * channel) % FLOWS, 60);
+      wait_channels_idle();
+    end
   endtask
 
   task automatic stress_round(int cycles);
