@@ -268,29 +268,30 @@ module usmac_flow_mgr
   operation_t update_op;
 
   // Refusals
-  // A continuation whose channel no longer holds its flow's newest dispatch gets nothing and
-  // changes nothing, so it is answered outside the pipeline in a cycle with no update result,
-  // never behind the first claims of the later grants of its flow. The flag is looked up a
-  // cycle ahead, like the locks; a dispatch that arrives in this cycle marks it in the next,
-  // and a continuation that the pipeline takes meanwhile is refused by the update stage.
-  logic [FLOWS-1:0][CHANNEL_BITS-1:0] newest_next;
+  // A continuation whose segment has been followed by a later dispatch of its flow gets nothing
+  // and changes nothing, so it is answered outside the pipeline in a cycle with no update result,
+  // never behind the first claims of the later grants. A channel's flag is set by a dispatch of
+  // its flow on another channel, or in the same cycle on a higher one, which is the order that
+  // newest keeps. It is seen a cycle late, and a continuation that the pipeline takes meanwhile
+  // is refused by the update stage.
   logic [CHANNELS-1:0] superseded;
   logic [CHANNELS-1:0] refuse_pick;
   logic refuse_valid;
-
-  always_comb begin
-    newest_next = newest;
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-      if (dispatch_seen[channel]) newest_next[channel_flow[channel]] = CHANNEL_BITS'(channel);
-    end
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       superseded <= '0;
     end else begin
       for (int channel = 0; channel < CHANNELS; channel++) begin
-        superseded[channel] <= newest_next[channel_flow[channel]] != CHANNEL_BITS'(channel);
+        logic later;
+        later = 1'b0;
+        for (int other = 0; other < CHANNELS; other++) begin
+          if (other != channel && dispatch_seen[other] && (channel_flow[other] == channel_flow[channel])
+              && (!dispatch_seen[channel] || other > channel)) begin
+            later = 1'b1;
+          end
+        end
+        superseded[channel] <= (superseded[channel] && !dispatch_seen[channel]) || later;
       end
     end
   end
