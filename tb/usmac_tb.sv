@@ -2667,7 +2667,10 @@ module usmac_tb;
         test_late();
         test_slot_wrap();
       end
-      "collision": test_collision();
+      "collision": begin
+        test_collision();
+        test_continuation_wait();
+      end
       "release_gap": test_release_gap();
       "four_dispatch": test_four_dispatch();
       "zero_pair": test_zero_pair();
