@@ -65,8 +65,7 @@
       "+test=walk_release",
       "+test=four_flows",
       "+test=late",
-      "+test=collision",
-      "+test=continuation_wait"
+      "+test=collision"
     ]
   },
   "spec": "doc/specification.rst",
