@@ -38,5 +38,8 @@ puts [format "route gate: setup %.3f ns, hold %.3f ns, setup floor %.3f ns" [exp
 if {$setup * 1e9 < $setup_floor || $hold < 0} {
   report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -fields {slew cap input_pins} -digits 3
   report_checks -path_delay max -group_path_count 1 -fields {slew cap input_pins} -digits 3
+
+  # The stopped database is kept for the paths and the congestion, under a name no later stage reads
+  write_db $::env(RESULTS_DIR)/5_1_grt_stopped.odb
   error "global route timing is not near closure: detailed routing is not started"
 }
