@@ -264,7 +264,11 @@ foreach move $moves {
 }
 close $report
 
-repair_timing_helper
+# Setup repair by sizing, pin swaps, cloning and load splits
+# Its buffering moves strung builder 0's release compare through a chain of over 18 rebuffer cells (route gate
+# -1.124 ns on 74c3be6), which no later stage can take out (runs/route_8.rst), where the same repair without them
+# (cts-9) had cost 0.044 ns at the gate.
+repair_timing_helper -skip_buffering
 
 detailed_placement
 check_placement -verbose
