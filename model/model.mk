@@ -53,3 +53,5 @@ model-faults: model-tools
 	  FAULT=6 FLOW_COUNT=2 FRAME_MAX=1 ROOM_MAX=1 DEPTH_MAX=2 NO_LIVENESS
 	$(MODEL_RUN) pipeline_fault7 $(PIPELINE_MODEL) "flow table read and write in one cycle" FAULT=7
 	$(MODEL_RUN) pipeline_fault8 $(PIPELINE_MODEL) "continuation takes bytes after a later segment" FAULT=8
+	$(MODEL_RUN) pipeline_fault9 $(PIPELINE_MODEL) "continuation waits too long" \
+	  FAULT=9 BUILDER_COUNT=3 FRAME_MAX=1 ROOM_MAX=1 DEPTH_MAX=1 NO_LIVENESS

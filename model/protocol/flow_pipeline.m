@@ -10,6 +10,12 @@ const
   SEQ_MOD : 4;
   FRAME_MOD : 4;
 
+  -- Edges from the first that sees a continuation to the one that answers it. One
+  -- operation can be in flight, each other builder can go ahead once with a first claim
+  -- and once with a continuation, starts are two edges apart, and the update comes three
+  -- edges after the start.
+  WAIT_BOUND : 1 + 4 * (BUILDER_COUNT - 1) + 4;
+
   -- Fault switch for the negative runs. 0 is the design as built.
   -- 1 no forwarding of the last result,
   -- 2 no hold of a claim while its flow's lock is being written,
@@ -18,7 +24,8 @@ const
   -- 5 no same-flow hold at all (a claim waits only for the lock register),
   -- 6 first claims not held behind older outstanding claims of the flow,
   -- 7 a start allowed three cycles after the previous one,
-  -- 8 continuation served after a later grant of the flow was dispatched.
+  -- 8 continuation served after a later grant of the flow was dispatched,
+  -- 9 continuations only when no first claim can go, lowest channel first.
   FAULT : 0;
 
 type
@@ -30,6 +37,8 @@ type
   pos_t : 0 .. POS_MOD - 1;
   seq_t : 0 .. SEQ_MOD - 1;
   frame_id_t : 0 .. FRAME_MOD - 1;
+  passes_t : 0 .. 3;
+  wait_t : 0 .. WAIT_BOUND;
 
   -- head stands for the head position in the flow's byte stream, together
   -- with the offset, start-of-frame and bytes-left fields that follow it
@@ -84,11 +93,14 @@ type
   -- B_CLAIM is claim_valid high, B_WAIT the claim taken and not yet answered
   builder_state_t : enum { B_IDLE, B_CLAIM, B_WAIT, B_SERVED };
 
+  -- queue_dry: the last continuation came back empty, so a pad byte goes out
+  -- before the next poll
   builder_r : record
     state : builder_state_t;
     flow : flow_t;
     room : room_t;
     continuation : boolean;
+    queue_dry : boolean;
     dispatch_seq : seq_t;
   end;
 
@@ -120,6 +132,11 @@ var
   older : array [builder_t] of array [builder_t] of boolean;
   newest : array [flow_t] of builder_t;
 
+  -- continuation service
+  superseded : array [builder_t] of boolean;
+  continue_last : builder_t;
+  continue_passes : array [builder_t] of passes_t;
+
   -- inputs of the current cycle and their sources
   dispatch_input : array [builder_t] of dispatch_r;
   append_request : append_r;
@@ -133,6 +150,7 @@ var
   next_frame : array [flow_t] of frame_id_t;
   dispatched : array [flow_t] of seq_t;
   last_seq : array [flow_t] of seq_t;
+  continuation_wait : array [builder_t] of wait_t;
 
 function queued_depth(f : flow_t) : 0 .. POS_MOD - 1;
 begin
@@ -161,6 +179,34 @@ function claim_flow_is(b : builder_t; f : flow_t) : boolean;
 begin
   if builders[b].state = B_IDLE then return false; endif;
   return builders[b].flow = f;
+end;
+
+function continue_waiting(b : builder_t) : boolean;
+begin
+  if builders[b].state != B_CLAIM then return false; endif;
+  return builders[b].continuation;
+end;
+
+function continue_outstanding(b : builder_t) : boolean;
+begin
+  if builders[b].state != B_CLAIM & builders[b].state != B_WAIT then return false; endif;
+  return builders[b].continuation;
+end;
+
+-- A builder can have a continuation waiting in the next cycle only from these states.
+-- The flag is kept false in the others, where the RTL's value is never read.
+function may_continue(b : builder_t) : boolean;
+begin
+  switch builders[b].state
+  case B_WAIT:
+    return true;
+  case B_SERVED:
+    return builders[b].room > 0;
+  case B_CLAIM:
+    return builders[b].continuation;
+  else
+    return false;
+  endswitch;
 end;
 
 procedure clear_op(var op : op_r);
@@ -252,6 +298,7 @@ begin
   lock_set_delayed := false;
   lock_clear_delayed := false;
   undefine lock_flow_delayed;
+  continue_last := 0;
   undefine append_request;
   append_request.valid := false;
   for b : builder_t do
@@ -263,6 +310,9 @@ begin
     builders[b].state := B_IDLE;
     undefine walks[b];
     walks[b].state := W_IDLE;
+    superseded[b] := false;
+    continue_passes[b] := 0;
+    continuation_wait[b] := 0;
   endfor;
 end;
 
@@ -307,16 +357,24 @@ ruleset b : builder_t; f : flow_t do
   end;
 endruleset;
 
--- The builder asks again after an empty continuation, so polls repeat while the grant
--- has room. It may also go idle with its walk still busy, which the flow manager must
--- tolerate.
+-- After an empty continuation the builder pads one byte and may then poll again, so
+-- polls repeat while the grant has room. The RTL pads 32 words between polls. A builder
+-- may also go idle with its walk still busy, which the flow manager must tolerate.
 ruleset b : builder_t do
   rule "builder asks for a continuation"
-    builders[b].state = B_SERVED & builders[b].room > 0
+    builders[b].state = B_SERVED & builders[b].room > 0 & !builders[b].queue_dry
   ==>
   begin
     builders[b].state := B_CLAIM;
     builders[b].continuation := true;
+  end;
+
+  rule "builder sends a pad byte"
+    builders[b].state = B_SERVED & builders[b].room > 0 & builders[b].queue_dry
+  ==>
+  begin
+    builders[b].room := builders[b].room - 1;
+    builders[b].queue_dry := false;
   end;
 
   rule "builder finishes the grant"
@@ -346,8 +404,17 @@ var older_waiting : boolean;
 var claim_open : boolean;
 var first_eligible : array [builder_t] of boolean;
 var continue_eligible : array [builder_t] of boolean;
+var continue_pick : array [builder_t] of boolean;
 var claim_pick : array [builder_t] of boolean;
 var any_first : boolean;
+var any_aged : boolean;
+var candidate : builder_t;
+var refuse_valid : boolean;
+var refuse_owner : builder_t;
+var taken : boolean;
+var waiting : array [builder_t] of boolean;
+var counted : array [builder_t] of boolean;
+var superseded_next : array [builder_t] of boolean;
 var can_issue : boolean;
 var pick_claim : boolean;
 var pick_head : boolean;
@@ -370,6 +437,27 @@ var lock_clear : boolean;
 var new_outstanding : array [builder_t] of boolean;
 var new_older : array [builder_t] of array [builder_t] of boolean;
 begin
+  -- continuations before this edge
+  for channel : builder_t do
+    waiting[channel] := continue_waiting(channel);
+    counted[channel] := continue_outstanding(channel);
+    superseded_next[channel] := false;
+    if may_continue(channel) & FAULT != 8 & FAULT != 9 then
+      superseded_next[channel] := newest[builders[channel].flow] != channel;
+    endif;
+  endfor;
+
+  -- refusal, lowest channel first, only in a cycle with no update result
+  refuse_valid := false;
+  if !update_stage.valid then
+    for channel := BUILDER_COUNT - 1 to 0 by -1 do
+      if waiting[channel] & superseded[channel] then
+        refuse_valid := true;
+        refuse_owner := channel;
+      endif;
+    endfor;
+  endif;
+
   -- claim selection
   any_first := false;
   for channel : builder_t do
@@ -394,9 +482,35 @@ begin
       endif;
 
       first_eligible[channel] := claim_open & !builders[channel].continuation & !waits_in_order;
-      continue_eligible[channel] := claim_open & builders[channel].continuation;
+      continue_eligible[channel] := claim_open & builders[channel].continuation & !superseded[channel];
       if first_eligible[channel] then any_first := true; endif;
     endif;
+  endfor;
+
+  -- next continuation, round robin from the channel after the last one taken
+  for channel : builder_t do
+    continue_pick[channel] := false;
+  endfor;
+  for step := BUILDER_COUNT to 1 by -1 do
+    candidate := (continue_last + step) % BUILDER_COUNT;
+    if FAULT = 9 then candidate := step - 1; endif;
+    if continue_eligible[candidate] then
+      for other : builder_t do continue_pick[other] := false; endfor;
+      continue_pick[candidate] := true;
+    endif;
+  endfor;
+
+  -- With one flow only the builder of its newest grant can have an eligible
+  -- continuation, so the pointer is never read there and stays at 0.
+  if FLOW_COUNT = 1 & FAULT != 8 & FAULT != 9 then
+    assert forall one : builder_t do forall two : builder_t do
+             one = two | !continue_eligible[one] | !continue_eligible[two]
+           endforall endforall "two continuations of one flow eligible";
+  endif;
+
+  any_aged := false;
+  for channel : builder_t do
+    if continue_eligible[channel] & continue_passes[channel] = 3 then any_aged := true; endif;
   endfor;
 
   for channel : builder_t do
@@ -408,15 +522,9 @@ begin
     endfor;
     claim_pick[channel] := first_eligible[channel] & !older_waiting;
   endfor;
-  if !any_first then
+  if !any_first | any_aged then
     for channel : builder_t do
-      claim_pick[channel] := false;
-    endfor;
-    for channel := BUILDER_COUNT - 1 to 0 by -1 do
-      if continue_eligible[channel] then
-        for other : builder_t do claim_pick[other] := false; endfor;
-        claim_pick[channel] := true;
-      endif;
+      claim_pick[channel] := continue_pick[channel];
     endfor;
   endif;
 
@@ -541,6 +649,7 @@ begin
       if builders[b].state != B_WAIT then error "claim response while no claim is outstanding"; endif;
       builders[b].state := B_SERVED;
       builders[b].room := builders[b].room - bytes;
+      builders[b].queue_dry := op.continuation & bytes = 0;
 
       row.depth := depth_after;
       claimed_pos[f] := (claimed_pos[f] + bytes) % POS_MOD;
@@ -591,6 +700,11 @@ begin
   if pick_claim then
     builders[next_op.builder].state := B_WAIT;
   endif;
+  if refuse_valid then
+    assert newest[builders[refuse_owner].flow] != refuse_owner "continuation refused while its grant is the newest";
+    builders[refuse_owner].state := B_SERVED;
+    builders[refuse_owner].queue_dry := true;
+  endif;
   if pick_head then
     undefine walks[head_owner];
     walks[head_owner].state := W_IDLE;
@@ -636,6 +750,41 @@ begin
     endfor;
   endfor;
 
+  -- continuation service registers
+  for channel : builder_t do
+    superseded[channel] := superseded_next[channel];
+    taken := false;
+    if pick_claim then
+      if next_op.builder = channel then taken := true; endif;
+    endif;
+    if refuse_valid then
+      if refuse_owner = channel then taken := true; endif;
+    endif;
+    if !waiting[channel] | taken | FAULT = 9 then
+      continue_passes[channel] := 0;
+    elsif pick_claim & !next_op.continuation & continue_eligible[channel]
+          & continue_passes[channel] != 3 then
+      continue_passes[channel] := continue_passes[channel] + 1;
+    endif;
+  endfor;
+  if pick_claim & (FLOW_COUNT > 1 | FAULT = 8) & FAULT != 9 then
+    if next_op.continuation then continue_last := next_op.builder; endif;
+  endif;
+
+  -- continuation wait
+  for channel : builder_t do
+    if counted[channel] then
+      assert continuation_wait[channel] < WAIT_BOUND "continuation waits too long";
+      if builders[channel].state = B_SERVED then
+        continuation_wait[channel] := 0;
+      else
+        continuation_wait[channel] := continuation_wait[channel] + 1;
+      endif;
+    else
+      continuation_wait[channel] := 0;
+    endif;
+  endfor;
+
   -- dispatches, same cycle lowest channel first
   for channel : builder_t do
     if dispatch_input[channel].valid then
@@ -646,6 +795,7 @@ begin
         builders[channel].flow := f;
         builders[channel].room := dispatch_input[channel].room;
         builders[channel].continuation := false;
+        builders[channel].queue_dry := false;
         builders[channel].dispatch_seq := dispatched[f];
         dispatched[f] := (dispatched[f] + 1) % SEQ_MOD;
       endif;

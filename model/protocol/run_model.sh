@@ -8,7 +8,7 @@ name=$2
 source=$3
 expected=$4
 shift 4
-limit=${MODEL_TIME_LIMIT:-300}
+limit=${MODEL_TIME_LIMIT:-1200}
 
 if ! command -v rumur >/dev/null 2>&1; then
   echo "FAIL $name: rumur is not installed (Debian package rumur)" >&2
