@@ -2316,6 +2316,28 @@ module usmac_tb;
     if (worst > CONTINUATION_PAUSE_LIMIT)
       error($sformatf("a segment of one flow on four channels paused %0d cycles between two words, limit %0d",
                       worst, CONTINUATION_PAUSE_LIMIT));
+
+    // Four flows, one a channel, so that each continuation meets the first claims of the others
+    first = grant_number;
+    for (int k = 0; k < 2500; k++)
+      offer_grant(k % CHANNELS, 5 + k % CHANNELS, $urandom_range(16, 8), time_past());
+    wait_channels_idle();
+    worst = 0;
+    count = 0;
+    for (int number = first; number < first + 2500; number++) begin
+      item = grant_by_number(number);
+      if (item == null || item.bytes.size() != item.length)
+        continue;
+      count++;
+      if (segment_pause(item) > worst)
+        worst = segment_pause(item);
+    end
+    $display("FIGURE continuation_pause_flows_cycles %0d", worst);
+    if (count != 2500)
+      error($sformatf("only %0d of 2500 grants of four flows were sent whole", count));
+    if (worst > CONTINUATION_PAUSE_LIMIT)
+      error($sformatf("a segment of four flows on four channels paused %0d cycles between two words, limit %0d",
+                      worst, CONTINUATION_PAUSE_LIMIT));
     poll_every_flow();
     drain_and_check();
   endtask
@@ -2494,6 +2516,32 @@ module usmac_tb;
         if (continuation_asked[channel] >= 0 && cycle - continuation_asked[channel] == CONTINUATION_WAIT_LIMIT + 1)
           error($sformatf("channel %0d: continuation asked in cycle %0d not answered within %0d cycles", channel,
                           continuation_asked[channel], CONTINUATION_WAIT_LIMIT));
+      end
+    end
+  end
+
+  // Continuations ahead of first claims
+  // A continuation goes ahead of an eligible first claim only once first claims have been taken at
+  // three starts at which it could go, counted here apart from the flow manager's own count.
+  int passes_seen [CHANNELS];
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      foreach (passes_seen[channel])
+        passes_seen[channel] = 0;
+    end else if (monitors_on && !finished) begin
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        if (dut.u_flow_mgr.pick_claim && dut.u_flow_mgr.claim_pick[channel] && !dut.u_flow_mgr.first_waiting[channel]
+            && dut.u_flow_mgr.first_eligible != 0 && passes_seen[channel] < 3)
+          error($sformatf("channel %0d: continuation taken ahead of a first claim after %0d passes", channel,
+                          passes_seen[channel]));
+        if (dut.u_flow_mgr.pick_claim && dut.u_flow_mgr.claim_taken != 0 && dut.u_flow_mgr.continue_eligible[channel]
+            && passes_seen[channel] >= 3)
+          error($sformatf("channel %0d: first claim taken ahead of a continuation passed three times", channel));
+        if (!dut.u_flow_mgr.continue_waiting[channel] || dut.u_flow_mgr.continue_taken[channel])
+          passes_seen[channel] = 0;
+        else if (dut.u_flow_mgr.claim_taken != 0 && dut.u_flow_mgr.continue_eligible[channel])
+          passes_seen[channel]++;
       end
     end
   end
