@@ -208,7 +208,10 @@ that breaks them gives undefined data on the burst ports.
 A frame longer than 2,047 bytes is dropped whole and counted in
 ``FRAMES_DROPPED``. Every other frame is appended to its flow 4 to 6 ``clk``
 cycles after its last beat is accepted, unless that beat is held as described
-below, and counted in ``FRAMES_IN``. Only from then on can a claim take it.
+below, and counted in ``FRAMES_IN``. Only from then on can a claim take it. The
+flow manager takes claims before appends, and each claim taken first adds 2
+cycles, so grants due at the same edge on all four channels can delay an append
+by up to 8 cycles more.
 
 When the buffer has no free cell for the next beat, up to two more beats are
 accepted and held, and ``host_tready`` stays low until segments free a cell. A
