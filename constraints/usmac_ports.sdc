@@ -53,9 +53,9 @@ set_port_budget $register_arrival 6.5 \
   [get_ports {axil_awready axil_wready axil_bresp[*] axil_bvalid axil_arready axil_rdata[*] axil_rresp[*] axil_rvalid}]
 
 # Resets
-# Both resets assert asynchronously and are released through a two-flop synchroniser in their own domain,
-# so their path to the synchronisers is bounded to one core period instead of timed to a clock edge, and has no hold check.
 set_port_budget $core_arrival 0.0 [get_ports rst_n] {}
 set_port_budget $register_arrival 0.0 [get_ports cfg_rst_n] {}
+# Both resets assert asynchronously and are released through a two-flop synchroniser in their own domain,
+# so their path to the synchronisers is bounded to one core period instead of timed to a clock edge, and has no hold check.
 set_max_delay 8.138 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
