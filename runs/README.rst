@@ -681,3 +681,69 @@ fast_1p32V_m40C. A dash means the stage did not produce the figure.
      - \-
      - clk skew 1.101 ns, insertion 3.102 ns; cfg_clk +0.053 ns (passes); banks 2 to 6 outside the early window; 477 hold buffers; 1 pin over slew (flow table A_ADDR[3]); 2 port registers over 0.5 ns
      - clock_2.rst
+   * - X (Release 1.0 rebuilt)
+     - 0258bd0, ``make grt`` from an empty build folder
+     - global route and gate
+     - -0.272 at the route gate
+     - \-
+     - \-
+     - +0.025 at the route gate
+     - 0
+     - \-
+     - stage database sha1 120826e5, route-8's; 112,918 synthesised cells
+     - layout_12.rst
+   * - layout-12 B1
+     - 843d6ff RTL, Release 1.0's flow
+     - stopped at the route gate
+     - -1.046 at the route gate
+     - \-
+     - \-
+     - +0.030 at the route gate
+     - 0
+     - \-
+     - two-pin nets routed four to five times their placement length; 114,338 synthesised cells
+     - layout_12.rst
+   * - layout-12 A1
+     - 843d6ff, the head's flow
+     - stopped at the route gate
+     - -2.988 at the route gate
+     - \-
+     - \-
+     - +0.030 at the route gate
+     - 0
+     - \-
+     - hold -0.503 after the stage's repair
+     - layout_12.rst
+   * - layout-12 B2
+     - 74c3be6 RTL, Release 1.0's flow
+     - stopped at the route gate
+     - -1.124 at the route gate
+     - \-
+     - \-
+     - +0.030 at the route gate
+     - 0
+     - \-
+     - rebuffer chain of the tree stage's repair on builder 0's release compare; 113,538 synthesised cells
+     - layout_12.rst
+   * - layout-12 B3
+     - e1fa909 (tree stage repair without buffering), Release 1.0's flow
+     - stopped at the route gate
+     - -1.229 at the route gate
+     - \-
+     - \-
+     - +0.009 at the route gate
+     - 0
+     - \-
+     - worst endpoint the link RAM's clock gate, from a builder's descriptor request
+     - layout_12.rst
+   * - layout-12 A3
+     - e1fa909, the head's flow
+     - stopped at the route gate
+     - -1.687 at the route gate
+     - \-
+     - \-
+     - +0.031 at the route gate
+     - 0
+     - \-
+     - the same endpoint
+     - layout_12.rst

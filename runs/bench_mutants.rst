@@ -163,3 +163,34 @@ cycle, in the same assignment that sets ``claim_waiting``, and a continuation ne
 assertion on ``response_valid``). So ``claim_valid`` still implies ``claim_waiting``, and
 the reason in the table stands. This was read from the RTL. No scratch copy with the
 mutant was simulated on this commit.
+
+Continuations ahead of later first claims
+-----------------------------------------
+
+``signoff run signoff/usmac.toml --only lock,design,bench,coverage,mutants -j 4`` with the first
+form of the continuation mend (843d6ff) caught 26 of 30 and 19 of 20 in control logic. Its
+new survivor 1 forced bit 89 of ``newest_next`` to 0 (flow 44, bit 1 of the channel), so a
+continuation of flow 44 on channel 2 or 3 read as superseded while its grant was still the
+newest. No sign-off run polled flow 44 on those channels. The continuation case now also
+grants every flow on every channel with nothing queued and queues each segment's frame once
+its header has gone, and on a copy of the RTL with the mutant written in by hand it fails
+("channel 2 grant 3151 flow 44 seq 0 (400 bytes): 75 pad words from payload byte 0 after
+the flow's next frame was complete in cycle 15131, limit 48"). The case runs inside the
+sign-off run collision, since the limits allow twelve runs.
+
+The same command on d24a1d4 (the second form of the mend, with that case in collision)::
+
+   PASS  bench        16 of 16 items passed, 934 s
+   PASS  coverage     3 of 3 items passed, 935 s
+   PASS  mutants      2 of 2 items passed, 1123 s
+
+Coverage is 99.859% of lines and 99.338% of branches, and the mutants 27 of 30 and 19 of 20.
+The three earlier survivors remain (now numbered 1, 12 and 29). The new one is control
+survivor 95, which inverts the condition that counts a first claim passing a waiting
+continuation (``u_flow_mgr.continue_passes``). No run reaches three passes: a probe build
+counted no cycle with an aged continuation over all fourteen ``make sim`` runs, because a
+builder needs about 9 cycles between two first claims, so at most three first claims can pass
+a continuation before a start is left for it. The aging is a guard that makes the 18-cycle
+bound hold whatever the builders do, and at the ports it never acts. The ``make sim`` probe of
+the aging rule, which fails on a copy of the RTL that puts continuations always first, passes
+all fourteen runs with this mutant as well, so we found no test for it.
