@@ -28,13 +28,20 @@ What is closed and what is open). Fix-1 is tree 8's route (route-8), its ECO eco
 fix stage after it (`make eco` with the flow of cba8046, `runs/eco_11.rst`). Each row names
 its run; where a row gives two layouts, fix-1's figure comes first.
 
+The head of main (figures of this section from commit 5fbec4a and before) carries an RTL change
+after Release 1.0, the flow manager's continuation mend (`runs/rtl_3.rst`), and has **no
+layout**: every `make eco` with it stopped at the global-route gate (`runs/layout_12.rst`).
+Its bench, coverage and mutant figures are given in the rows below; every layout figure is
+fix-1's, on the RTL before the mend.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, workload run | 7 bytes/cycle at 8 staging entries (specification, Staging FIFO). Sign-off holds the stricter goal of 8.0. | 8.000 | signoff-11 |
-| Dispatch to first burst word, without contention | 12 cycles | 10 in the latency run (signoff-11); 11 behind one zero-length grant (`make sim` at b853286) | signoff-11, `make sim` |
-| Bench runs, RTL | all pass | 16 of 16 items (twelve runs) | signoff-11 |
-| Line and branch coverage | 90% | 99.856% and 99.323% | signoff-11 |
-| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, all 20 control mutants; the three survivors are listed in `runs/bench_mutants.rst` | signoff-11 |
+| Dispatch to first burst word, without contention | 12 cycles | 10 in the latency run (signoff-11, and `make sim` at 800bb31); 11 behind one zero-length grant (`make sim` at b853286) | signoff-11, `make sim` |
+| Continuation or poll answered | 18 cycles from the request (Interface, Burst ports) | head: at most 11 over fourteen runs; pause inside a segment 4, 7 and 13 cycles in the continuation case against 22 | `make sim` at 800bb31 |
+| Bench runs, RTL | all pass | 16 of 16 items (twelve runs); head: 16 of 16, and 14 of 14 `make sim` runs | signoff-11; head: `signoff run --only lock,design,bench,coverage,mutants` on d24a1d4 |
+| Line and branch coverage | 90% | 99.856% and 99.323%; head: 99.859% and 99.338% | the same |
+| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, all 20 control mutants; head: 27 of 30, 19 of 20 control. The survivors are listed in `runs/bench_mutants.rst` | the same |
 | Bench runs, synthesised and final netlists | all pass | 24 of 24 items | signoff-11 |
 | Logic cells | 32,000 planned (corrected to 49,500) | 52,839 (112,904 synthesised standard cells less 60,065 synthesis buffers; 14 macros besides) | synthesis of route-7 and route-8 (the same RTL and synthesis) |
 | Outline | 1.6:1 at 50% starting utilisation, frozen | 3026.66 x 1891.66 um (5.725 mm2), 1.6:1 | signoff-11 |
@@ -43,10 +50,10 @@ its run; where a row gives two layouts, fix-1's figure comes first.
 | Hold at slow, typical and fast, both modes | 0 ns | fix-1: met, +0.0595 ns at fast (the flow's extraction +0.059 ns); eco-9: +0.0561 ns | signoff-11, signoff-9 |
 | Slew, capacitance, fanout | Liberty and SDC limits | fix-1: no pin over any limit. Eco-9: 1 pin over capacitance (`place41645`, 320 fF against 300) | signoff-11, signoff-9 |
 | Static IR drop at the virus power | 1.6% (19.2 mV) | fix-1: 0.59% (7.08 mV) VDD, 1.29% (15.5 mV) VSS at 135.7 mW; eco-9: 0.59% VDD, 1.30% VSS at 135.7 mW | signoff-11, signoff-9 |
-| Clock skew, insertion | 0.6 ns, 3.0 ns | fix-1: 1.584 ns, 3.544 ns; the head's flow after its ECO (not signed off): 1.446 ns, 3.257 ns; lowest routed on tree A, trial 4 after its ECO (not signed off): 1.101 ns, 3.102 ns; lowest on record, tree 4 (route-6): 0.763 ns, 2.745 ns | `make clock-check` on fix-1; `scripts/check_clocks.tcl` on the trial layouts (`runs/clock_2.rst`, `runs/route_6.rst`) |
+| Clock skew, insertion | 0.6 ns, 3.0 ns | fix-1: 1.584 ns, 3.544 ns; 71e3691's flow after its ECO (not signed off): 1.446 ns, 3.257 ns; lowest routed on tree A, trial 4 after its ECO (not signed off): 1.101 ns, 3.102 ns; lowest on record, tree 4 (route-6): 0.763 ns, 2.745 ns | `make clock-check` on fix-1; `scripts/check_clocks.tcl` on the trial layouts (`runs/clock_2.rst`, `runs/route_6.rst`) |
 | Skew of the registers behind the ports | 0.5 ns | fix-1: met (sign-off's clocks group passes); eco-7: 0.544 ns (76 of 664 over) | signoff-11, signoff-7 |
 | Early macro clock | 0.6 to 1.0 ns ahead of the register mean | fix-1: flow table, link RAM and six banks 0.644 to 0.869 ns, bank 1 0.555 ns, bank 2 0.575 ns; eco-9: bank 2 0.572 ns, the rest in the window | `make clock-check` |
-| `cfg_clk` balanced to `clk` at the crossing registers | within 0.1 ns | fix-1: -0.175 ns; tree A routed before its ECO: +0.055 ns; the head's flow after its ECO: +0.176 ns; trial 4 after its ECO: +0.053 ns | the same |
+| `cfg_clk` balanced to `clk` at the crossing registers | within 0.1 ns | fix-1: -0.175 ns; tree A routed before its ECO: +0.055 ns; 71e3691's flow after its ECO: +0.176 ns; trial 4 after its ECO: +0.053 ns | the same |
 | Register clock slew | 150 ps at typical | fix-1: met (sign-off's clocks group passes); eco-7: 9 pins over, worst 164.5 ps | signoff-11, signoff-7 |
 | Fill loop in one cycle | a word in every cycle that one is due | no bench run failed, so the assertion fired in none of the twelve runs | signoff-11 |
 | Scan shift through every chain | 16 chains shift | SCAN PASS on fix-1 | `make scan-check-final` in signoff-11's `make signoff` |
@@ -56,21 +63,23 @@ its run; where a row gives two layouts, fix-1's figure comes first.
 ## Work towards Release 1.1
 
 Release 1.1 is to close the clock targets on the routed, extracted layout. The head of
-main is not signed off. Its flow is tree A (the builders' clock gates copied at the taps),
-a route stage that reads the SDC again before its repair, and, new in this round, a clock
+main is not signed off and has no layout (see Targets). Its flow is tree A (the builders' clock gates copied at the taps),
+a tree stage whose setup repair makes no buffering moves (e1fa909, after a chain of rebuffer
+cells on the mend's layout, `runs/layout_12.rst`), a route stage that reads the SDC again
+before its repair, and a clock
 stage on the routed database before the timing ECO (`flow/eco_clock.tcl`): the copies for
 clock buffers over the fanout limit of 8 are made there and routed and extracted, so that
 the ECO's repairs read routed clock arrivals. Records: `runs/clock_1.rst` (trees A, B and
-C) and `runs/clock_2.rst` (this round). Figures are the `make clock-check` measure (slow,
+C) and `runs/clock_2.rst` (the round before). Figures are the `make clock-check` measure (slow,
 from the port) and the flow's extraction.
 
-- The head's layout, built in a build folder of its own whose base stages came from tree
-  A's build with stage hashes equal to the head's, then `make eco` at 71e3691 (clock stage,
+- 71e3691's layout, built in a build folder of its own whose base stages came from tree
+  A's build with stage hashes equal to 71e3691's, then `make eco` at 71e3691 (clock stage,
   ECO, fix stage): clk skew 1.446 ns and insertion 3.257 ns against 0.6 and 3.0 ns; setup
   -0.032 ns on two endpoints, hold +0.118 ns at slow and +0.081 ns at fast, one pin over
   slew at fast; the `cfg_clk` balance (+0.176 ns), banks 1 to 6 and grant table 2 miss their windows. Hold,
   which the clock 1 ECO trial left at -0.301 ns, is met. Not taken to sign-off.
-- `make signoff` from an empty build folder was started on the head's flow and stopped in
+- `make signoff` from an empty build folder was started on 71e3691's flow and stopped in
   detailed routing once the trial build above showed the setup miss; its global-route
   gate read the same figures as tree A's build (setup -0.200 ns, hold +0.030 ns).
 - The clock skew pass of `flow/eco_clock_skew.tcl`, run ahead of the copies (225eecb),
@@ -90,7 +99,9 @@ from the port) and the flow's extraction.
   not yet in it.
 
 Release 1.0 stays buildable from its commit: `git checkout 0258bd0` and `make signoff` in an
-empty build folder rebuild fix-1 and its sign-off.
+empty build folder rebuild fix-1 and its sign-off. On this machine that was run through
+global routing only (run X of `runs/layout_12.rst`), whose stage database and gate figures
+are route-8's.
 
 ## Release 1.0
 
@@ -119,7 +130,36 @@ Release 1.0 is commit 0258bd0 and the layout fix-1 that the flow builds from it.
 
 ## What is closed and what is open
 
-Closed in this round (commits 48d7fda to 0258bd0; figures from fix-1 and signoff-11):
+Closed in this round (commits 843d6ff to the head; figures from `make sim`, the function
+sign-off run on d24a1d4 and the records named):
+- a continuation or poll waited behind later first claims of its flow for as long as they
+  came (2,402 cycles behind 600 header-only grants): a continuation of a superseded segment
+  is now refused outside the pipeline, the others go round robin and ahead of first claims
+  once three have passed them, and each is answered within 18 cycles (specification, Claims
+  in dispatch order and Flow manager pipeline; Interface, Burst ports and Requests that
+  meet). The continuation case fails on the RTL before the mend and passes after it
+  (`runs/rtl_3.rst`); the Murphi pipeline model follows the new pick and its fault 9, the old
+  one, trips the bound (`model/protocol/README.rst`);
+- the hand-off SDC of both modes stands alone: its clock reference is written as the final
+  layout's register means per corner, and the rule fails on any `source` line
+  (`flow/handoff.mk`, integration notes, Hand-off views);
+- the documents' sentences that were false of the design and the figures that verification
+  needs (Interface, specification, integration notes and the statements above that Release
+  1.0 is not signed off).
+
+Open from this round:
+- a layout with the mend: six `make eco` draws from an empty build folder, of the head's
+  flow and of Release 1.0's, stopped at the global-route gate between -1.046 and -2.988 ns
+  (`runs/layout_12.rst`). On the last two the worst endpoint is the link RAM's clock gate,
+  fed by a builder's descriptor request and clocked on the early branch. So there is no
+  sign-off run, no hand-off view and no clock figure of a layout with the mend, and the
+  hand-off SDC rule has run only on made-up ports tables;
+- control mutant 95 survives in the aging of continuations, which no run reaches
+  (`runs/bench_mutants.rst`);
+- `make model` was run with verifiers built for four threads, where `pipeline_two_flows`
+  took 839 s of its 1,200 s limit.
+
+Closed in the round of Release 1.0 (commits 48d7fda to 0258bd0; figures from fix-1 and signoff-11):
 - the last electrical miss: the ECO's margin pass had no limit for SRAM outputs, since the
   SRAM views give it on the bus; it now buffers every SRAM output over 87% of its 64 fF
   (39 on eco-11), which mends eco-10's bank 7 `A_DOUT[54]` (64.96 fF);
@@ -158,7 +198,7 @@ Closed in the round before this one (commits 3577b87 to 7ef3d13; figures from th
   named registers that lay 0.52 ns from the clk mean once routed; the flow's SDC is now
   read again before the repair (`flow/route_repair.tcl`).
 
-Closed in this round (commits 225eecb to the head; figures from the trial builds of
+Closed in the round after it (commits 225eecb to aa0f23f; figures from the trial builds of
 `runs/clock_2.rst`, not from a sign-off run):
 - the ECO's blind clock: the copies for clock buffers over a fanout of 8 move from the ECO
   into a clock stage of their own, routed and extracted before the ECO, and hold after the
@@ -167,12 +207,12 @@ Closed in this round (commits 225eecb to the head; figures from the trial builds
   the load that a move adds to its new net, and gated groups that it could not move.
 
 Open, each with its figure and cause in `signoff/pending` and `runs/`:
-- clock skew and insertion, `clock_skew`: the head's flow 1.446 and 3.257 ns after its ECO;
+- clock skew and insertion, `clock_skew`: 71e3691's flow 1.446 and 3.257 ns after its ECO;
   trial 4's pass 1.101 and 3.102 ns after its ECO (setup and hold met on the flow's extraction); Release 1.0 (fix-1) 1.584 and 3.544 ns;
-- the early branch, `early_macro_clock`: the head's flow has banks 1 to 6 and grant table 2
+- the early branch, `early_macro_clock`: 71e3691's flow has banks 1 to 6 and grant table 2
   outside their windows and the `cfg_clk` balance at +0.176 ns; trial 4 after its ECO banks
   2 to 6, with the balance passing; Release 1.0 banks 1 and 2 and the balance (-0.175 ns);
-- setup on the head's flow: -0.032 ns after its ECO and fix stage, on two endpoints
+- setup on 71e3691's flow: -0.032 ns after its ECO and fix stage, on two endpoints
   (`u_ingress.write_bank[1]` to `u_builder2.request_tag[1]`, a data path of 8.148 ns), and
   one pin over slew at fast; no sign-off run, and `make signoff` from an empty build folder
   was stopped in detailed routing;
@@ -210,7 +250,7 @@ cells (107,710 cells with the synthesis buffers) and 10,582 registers. The outli
 (every flop at its scan twin's area) and 1,685,358 um2 of macros filled 50.0% of the core.
 The outline stays frozen through later RTL changes.
 
-Changes after the freeze, each for a report (`runs/rtl_2.rst`):
+Changes after the freeze, each for a report (`runs/rtl_2.rst`, `runs/rtl_3.rst`):
 
 | Commit | Reason | Change | Cells after |
 |---|---|---|---|
@@ -219,13 +259,14 @@ Changes after the freeze, each for a report (`runs/rtl_2.rst`):
 | 30bd175 | surviving mutant in the intake's second grant entry | bench only: six grants a channel in the latency run | none |
 | a5fd003 | design review G1 and G2: release gap of 16 cycles against 12; slot registers placed in the north | two-entry grant slot, a register at each end of the dispatch report, release registers held in the builders' bands | 52,853 logic cells, 11,756 registers (with 2f8dc3b) |
 | 2f8dc3b | route-6's worst extracted path: the pair write enable compared at the far end of the die | the ingress registers the pair write strobe | 4 registers more |
+| 843d6ff | a continuation waited 2,402 cycles behind 600 later first claims of its flow (`runs/rtl_3.rst`) | continuations of a superseded segment refused outside the pipeline; the others round robin, and ahead of first claims once three have passed them | see the layout below |
 
 ## Use
 
 | Command | What it does |
 |---|---|
 | `make check` | the landing checks that CI runs through `.ci/run`: sign-off of lock, design, bench, coverage and mutants; the four-state check; synthesis and placement; the placed-database and floorplan checks; early sign-off of the constraints |
-| `make sim` | the twelve bench runs and the slot stress case in Verilator (`make sim TEST=latency` for one) |
+| `make sim` | the twelve bench runs of sign-off, the slot stress case and the continuation case in Verilator (`make sim TEST=latency` for one) |
 | `make xcheck` | four-state check in Icarus: no control output unknown after reset |
 | `make model` | the Murphi models (needs the `rumur` package; outside CI) |
 | `make place`, `make flow-check` | the flow through placement, and the floorplan and scan check |
