@@ -2271,10 +2271,35 @@ module usmac_tb;
     return worst;
   endfunction
 
+  // 2,500 grants of 8 to 16 bytes on all four channels, channel k taking flow 5 + (k mod flows)
+  task automatic continuation_load(int flows, string figure, string what);
+    int first = grant_number;
+    int count = 0;
+    int worst = 0;
+    segment item;
+
+    for (int k = 0; k < 2500; k++)
+      offer_grant(k % CHANNELS, 5 + (k % CHANNELS) % flows, $urandom_range(16, 8), time_past());
+    wait_channels_idle();
+    for (int number = first; number < first + 2500; number++) begin
+      item = grant_by_number(number);
+      if (item == null || item.bytes.size() != item.length)
+        continue;
+      count++;
+      if (segment_pause(item) > worst)
+        worst = segment_pause(item);
+    end
+    $display("FIGURE %s %0d", figure, worst);
+    if (count != 2500)
+      error($sformatf("only %0d of 2500 grants of %s on four channels were sent whole", count, what));
+    if (worst > CONTINUATION_PAUSE_LIMIT)
+      error($sformatf("a segment of %s on four channels paused %0d cycles between two words, limit %0d", what, worst,
+                      CONTINUATION_PAUSE_LIMIT));
+  endtask
+
   task automatic test_continuation_wait();
     logic [23:0] due;
     int first;
-    int count;
     int worst;
     segment item;
 
@@ -2296,48 +2321,10 @@ module usmac_tb;
                         worst, CONTINUATION_PAUSE_LIMIT));
     end
 
-    first = grant_number;
-    for (int k = 0; k < 2500; k++)
-      offer_grant(k % CHANNELS, 5, $urandom_range(16, 8), time_past());
-    wait_channels_idle();
-    worst = 0;
-    count = 0;
-    for (int number = first; number < first + 2500; number++) begin
-      item = grant_by_number(number);
-      if (item == null || item.bytes.size() != item.length)
-        continue;
-      count++;
-      if (segment_pause(item) > worst)
-        worst = segment_pause(item);
-    end
-    $display("FIGURE continuation_pause_load_cycles %0d", worst);
-    if (count != 2500)
-      error($sformatf("only %0d of 2500 grants of one flow on four channels were sent whole", count));
-    if (worst > CONTINUATION_PAUSE_LIMIT)
-      error($sformatf("a segment of one flow on four channels paused %0d cycles between two words, limit %0d",
-                      worst, CONTINUATION_PAUSE_LIMIT));
+    continuation_load(1, "continuation_pause_load_cycles", "one flow");
 
     // Four flows, one a channel, so that each continuation meets the first claims of the others
-    first = grant_number;
-    for (int k = 0; k < 2500; k++)
-      offer_grant(k % CHANNELS, 5 + k % CHANNELS, $urandom_range(16, 8), time_past());
-    wait_channels_idle();
-    worst = 0;
-    count = 0;
-    for (int number = first; number < first + 2500; number++) begin
-      item = grant_by_number(number);
-      if (item == null || item.bytes.size() != item.length)
-        continue;
-      count++;
-      if (segment_pause(item) > worst)
-        worst = segment_pause(item);
-    end
-    $display("FIGURE continuation_pause_flows_cycles %0d", worst);
-    if (count != 2500)
-      error($sformatf("only %0d of 2500 grants of four flows were sent whole", count));
-    if (worst > CONTINUATION_PAUSE_LIMIT)
-      error($sformatf("a segment of four flows on four channels paused %0d cycles between two words, limit %0d",
-                      worst, CONTINUATION_PAUSE_LIMIT));
+    continuation_load(CHANNELS, "continuation_pause_flows_cycles", "four flows");
     poll_every_flow();
     drain_and_check();
   endtask
