@@ -74,6 +74,7 @@ module usmac_link_mgr
   logic [LINK_BITS-1:0] write_data;
   logic write_whole;
   logic [LINK_BITS-1:0] write_mask;
+  logic link_clock_enable;
 
   // A link write changes only the next field, every other write the whole word
   assign write_mask = {{(LINK_BITS - CELL_BITS){write_whole}}, {CELL_BITS{1'b1}}};
@@ -83,6 +84,7 @@ module usmac_link_mgr
     .clk(clk),
     .scan_en(scan_en),
     .test_mode(test_mode),
+    .clock_enable(link_clock_enable),
     .read_request(read_request),
     .read_address(read_address),
     .read_data(read_word),
@@ -531,10 +533,33 @@ module usmac_link_mgr
   end
 
   // The macro has no collision logic, so a read of the word that port B writes in the same
-  // cycle is held for one cycle. Both compares are made ahead of the late selection.
+  // cycle is held for one cycle. Every address that port A may read is compared with the
+  // write address side by side, and the selection only picks a result, so that no compare
+  // waits for the arbitration.
+  logic [CHANNELS-1:0] walk_hold;
+  logic [CHANNELS-1:0] desc_hold;
+  logic prefetch_hold;
+
+  always_comb begin
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      walk_hold[channel] = write_request && (write_address == walk_cell[channel]);
+      desc_hold[channel] = write_request && (write_address == desc_cell[channel]);
+    end
+  end
+
+  assign prefetch_hold = write_request && (write_address == ((known == 2'd0) ? free_head : head_next));
   assign hold_follow = write_request && (write_address == read_data.next);
-  assign hold_other = write_request && (write_address == other_address);
+  assign hold_other = walk_side ? ((walk_pick & walk_hold) != '0)
+                    : prefetch_want ? prefetch_hold
+                    : ((desc_pick & desc_hold) != '0);
   assign read_request = follow_on ? !hold_follow : (other_valid && !hold_other);
+
+  // The link RAM's clock gate is enabled from registers alone: in every cycle in which a walk
+  // step arrives, a walk waits, the prefetch wants a read, a builder asks for a descriptor or
+  // port B writes. That covers every read and write request, and keeps the port A
+  // arbitration off the gate, whose clock comes from the early macro branch.
+  assign link_clock_enable = step_active || other_walk_waiting || prefetch_want || (desc_valid != '0)
+                             || write_request;
   assign read_address = follow_on ? read_data.next : other_address;
   assign desc_ready = (follow_on || hold_other) ? '0 : desc_pick;
 

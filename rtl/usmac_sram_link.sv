@@ -1,8 +1,10 @@
-// Link RAM macro, 512 words of 32 bits of which 28 are used, port A reads and port B writes
+// Link RAM macro, 512 words of 32 bits of which 28 are used, port A reads and port B writes.
+// The clock gate takes an enable of its own that covers both requests.
 module usmac_sram_link (
   input  logic        clk,
   input  logic        scan_en,
   input  logic        test_mode,
+  input  logic        clock_enable,
   input  logic        read_request,
   input  logic [8:0]  read_address,
   output logic [27:0] read_data,
@@ -20,7 +22,7 @@ module usmac_sram_link (
 
   usmac_clock_gate u_clock_gate (
     .clk       (clk),
-    .enable    (read_request | write_request),
+    .enable    (clock_enable),
     .scan_en   (scan_en),
     .gated_clk (macro_clk)
   );
@@ -77,6 +79,13 @@ module usmac_sram_link (
   always @(posedge clk) begin
     if (!test_mode) begin
       same_address_access : assert (!(read_request && write_request && read_address == write_address));
+    end
+  end
+
+  // The gate's enable comes from the link manager's registers and must cover every request.
+  always @(posedge clk) begin
+    if (!test_mode) begin
+      request_without_clock : assert (clock_enable || !(read_request || write_request));
     end
   end
 
