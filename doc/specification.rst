@@ -590,8 +590,17 @@ Six accesses in 8 cycles would load a single port to 75%, which leaves too
 little room for the bursts of a walk. Split across the two ports they load each
 to 3/8 (37.5%). Port A only reads and port B only writes. The macro has no
 collision logic, so the link manager holds a read for one cycle when its
-address equals the write address of that cycle. The wrapper's simulation model
-flags any same-address access on both ports.
+address equals the write address of that cycle. Each address that port A may
+read is compared with the write address side by side, and the arbitration only
+picks a result. The wrapper's simulation model flags any same-address access on
+both ports.
+
+The link RAM's clock gate does not wait for the port A arbitration, since its
+clock comes from the early macro branch. It opens in every cycle in which a walk
+step arrives, a walk waits, the prefetch wants a read, a builder asks for a
+descriptor or port B writes. These are all registers, and together they cover
+every read and write request; the wrapper's simulation model flags a request
+without the enable. The macro's own enables stay the exact requests.
 
 Buffer sizing
 =============
