@@ -106,10 +106,13 @@ export USMAC_ROUTE_SETUP_FLOOR = -0.35
 # Route-1 read +0.006 ns after this repair and -0.794 ns once extracted, and route-6 +0.052 and -1.655 ns, mostly on
 # long nets whose Metal5 capacitance the platform's values halved (runs/rc_1.rst), so setup is repaired 0.8 ns past
 # zero here. On route-7 a margin of 0.3 ns left -0.87 ns for hundreds of rounds where 0.8 ns had reached -0.04 ns.
-# Capacitance and slew keep margins of 20% for the detours of detailed routing. The clock tree stage reads the same
-# variables, so they are set only for the global route step.
+# Capacitance keeps a margin of 20% for the detours of detailed routing. Slew keeps 60%, about 1.0 ns at slow: the
+# repair here makes no buffering moves, so only this step's repair_design buffers a net that global routing made
+# long, and with 20% (2.0 ns) the continuation mend's netlist reached the gate with 1.5 to 2.1 ns of slew on the
+# claim pick's fanout nets (-1.905 ns, runs/layout_13.rst). The clock tree stage reads the same variables, so they
+# are set only for the global route step.
 ifneq ($(filter do-5_1_grt,$(MAKECMDGOALS)),)
 export SETUP_SLACK_MARGIN = 0.8
 export CAP_MARGIN = 20
-export SLEW_MARGIN = 20
+export SLEW_MARGIN = 60
 endif
