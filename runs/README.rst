@@ -747,3 +747,36 @@ fast_1p32V_m40C. A dash means the stage did not produce the figure.
      - \-
      - the same endpoint
      - layout_12.rst
+   * - A-13a
+     - 8066954, the head's flow
+     - stopped at the route gate
+     - -1.905 at the route gate
+     - \-
+     - \-
+     - +0.007 at the route gate
+     - 0
+     - \-
+     - worst path the flow manager's claim pick, 1.5 ns of slew on its fanout nets; 113,877 synthesised cells
+     - layout_13.rst
+   * - B-13a
+     - 8066954 RTL, Release 1.0's flow
+     - stopped at the route gate
+     - -3.144 at the route gate
+     - \-
+     - \-
+     - +0.030 at the route gate
+     - 0
+     - \-
+     - the same path, 1.7 ns of slew
+     - layout_13.rst
+   * - A-13b
+     - 4e023fb, the head's flow (global-route slew margin 60%)
+     - stopped at the route gate
+     - -0.563 at the route gate
+     - \-
+     - \-
+     - +0.030 at the route gate
+     - 0
+     - \-
+     - worst path builder 0's release arithmetic; clk skew 1.491 ns at the gate
+     - layout_13.rst

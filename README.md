@@ -28,19 +28,21 @@ What is closed and what is open). Fix-1 is tree 8's route (route-8), its ECO eco
 fix stage after it (`make eco` with the flow of cba8046, `runs/eco_11.rst`). Each row names
 its run; where a row gives two layouts, fix-1's figure comes first.
 
-The head of main (figures of this section from commit 5fbec4a and before) carries an RTL change
-after Release 1.0, the flow manager's continuation mend (`runs/rtl_3.rst`), and has **no
-layout**: every `make eco` with it stopped at the global-route gate (`runs/layout_12.rst`).
-Its bench, coverage and mutant figures are given in the rows below; every layout figure is
-fix-1's, on the RTL before the mend.
+The head of main carries two RTL changes after Release 1.0, the flow manager's continuation
+mend (`runs/rtl_3.rst`) and the link RAM gate's enable from registers (8066954,
+`runs/layout_13.rst`), and has **no layout**: every `make eco` with the mend stopped at the
+global-route gate, the closest at -0.563 ns against a floor of -0.350 ns (A-13b,
+`runs/layout_12.rst` and `runs/layout_13.rst`). Its bench, coverage and mutant figures, from
+the function sign-off inside the CI dry run of 072f98b, are given in the rows below; every
+layout figure is fix-1's, on the RTL before both changes.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, workload run | 7 bytes/cycle at 8 staging entries (specification, Staging FIFO). Sign-off holds the stricter goal of 8.0. | 8.000 | signoff-11 |
 | Dispatch to first burst word, without contention | 12 cycles | 10 in the latency run (signoff-11, and `make sim` at 800bb31); 11 behind one zero-length grant (`make sim` at b853286) | signoff-11, `make sim` |
 | Continuation or poll answered | 18 cycles from the request (Interface, Burst ports) | head: at most 11 over fourteen runs; pause inside a segment 4, 7 and 13 cycles in the continuation case against 22 | `make sim` at 800bb31 |
-| Bench runs, RTL | all pass | 16 of 16 items (twelve runs); head: 16 of 16, and 14 of 14 `make sim` runs | signoff-11; head: `signoff run --only lock,design,bench,coverage,mutants` on d24a1d4 |
-| Line and branch coverage | 90% | 99.856% and 99.323%; head: 99.859% and 99.338% | the same |
+| Bench runs, RTL | all pass | 16 of 16 items (twelve runs); head: 16 of 16, and 14 of 14 `make sim` runs (at 8066954) | signoff-11; head: `signoff run --only lock,design,bench,coverage,mutants` in the CI dry run of 072f98b |
+| Line and branch coverage | 90% | 99.856% and 99.323%; head: 99.860% and 99.180% (the link RAM wrapper's new assertion adds a branch that no run takes, with `test_mode` high) | the same |
 | Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, all 20 control mutants; head: 27 of 30, 19 of 20 control. The survivors are listed in `runs/bench_mutants.rst` | the same |
 | Bench runs, synthesised and final netlists | all pass | 24 of 24 items | signoff-11 |
 | Logic cells | 32,000 planned (corrected to 49,500) | 52,839 (112,904 synthesised standard cells less 60,065 synthesis buffers; 14 macros besides) | synthesis of route-7 and route-8 (the same RTL and synthesis) |
@@ -66,7 +68,8 @@ Release 1.1 is to close the clock targets on the routed, extracted layout. The h
 main is not signed off and has no layout (see Targets). Its flow is tree A (the builders' clock gates copied at the taps),
 a tree stage whose setup repair makes no buffering moves (e1fa909, after a chain of rebuffer
 cells on the mend's layout, `runs/layout_12.rst`), a route stage that reads the SDC again
-before its repair, and a clock
+before its repair and whose `repair_design` buffers every net over 60% of the slew limit
+(4e023fb, `runs/layout_13.rst`), and a clock
 stage on the routed database before the timing ECO (`flow/eco_clock.tcl`): the copies for
 clock buffers over the fanout limit of 8 are made there and routed and extracted, so that
 the ECO's repairs read routed clock arrivals. Records: `runs/clock_1.rst` (trees A, B and
@@ -130,7 +133,28 @@ Release 1.0 is commit 0258bd0 and the layout fix-1 that the flow builds from it.
 
 ## What is closed and what is open
 
-Closed in this round (commits 843d6ff to the head; figures from `make sim`, the function
+Closed in this round (commits 8066954 to the head; figures from `make sim` at 8066954, the
+function sign-off in the CI dry run of 072f98b and `runs/layout_13.rst`):
+- the link RAM's clock gate took its enable from the port A arbitration and a compare on
+  the selected address, and was clocked on the early macro branch, which made it the worst
+  endpoint at the global-route gate on the mend's netlist (-1.229 ns). Its enable now comes
+  from registers and covers every request (a wrapper assertion checks it), and the
+  collision compares are made for every source side by side (specification, Link RAM
+  accesses). A yosys equivalence run proves every register and output of the link manager
+  equal to 1125389's apart from the gate's enable, and fails on a wrong copy
+  (`runs/layout_13_equiv.sh`);
+- the global-route step's `repair_design` left the claim pick's fanout nets at 1.5 to
+  2.1 ns of slew, which its sizing-only repair cannot mend; with a slew margin of 60% the
+  route gate moved from -1.905 to -0.563 ns on the head's flow (A-13a, A-13b).
+
+Open from this round:
+- a layout with the mend: A-13b stops 0.213 ns short of the route gate's floor on builder
+  0's release arithmetic, the path family of Release 1.0's own rebuild; Release 1.0's flow
+  with the same change (B-13b) still read -1.434 ns on the claim pick when last read. No
+  detailed route, ECO, fix stage, hand-off view or sign-off run has a layout with the mend,
+  and the hand-off SDC rule has run only on made-up ports tables.
+
+Closed in the round of the continuation mend (commits 843d6ff to 1125389; figures from `make sim`, the function
 sign-off run on d24a1d4 and the records named):
 - a continuation or poll waited behind later first claims of its flow for as long as they
   came (2,402 cycles behind 600 header-only grants): a continuation of a superseded segment
@@ -147,8 +171,8 @@ sign-off run on d24a1d4 and the records named):
   needs (Interface, specification, integration notes and the statements above that Release
   1.0 is not signed off).
 
-Open from this round:
-- a layout with the mend: six `make eco` draws from an empty build folder, of the head's
+Open from that round:
+- a layout with the mend (still open, see above): six `make eco` draws from an empty build folder, of the head's
   flow and of Release 1.0's, stopped at the global-route gate between -1.046 and -2.988 ns
   (`runs/layout_12.rst`). On the last two the worst endpoint is the link RAM's clock gate,
   fed by a builder's descriptor request and clocked on the early branch. So there is no
