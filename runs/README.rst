@@ -780,3 +780,14 @@ fast_1p32V_m40C. A dash means the stage did not produce the figure.
      - \-
      - worst path builder 0's release arithmetic; clk skew 1.491 ns at the gate
      - layout_13.rst
+   * - B-13b
+     - 4e023fb's slew margin on Release 1.0's flow, 8066954 RTL
+     - stopped at the route gate
+     - -1.481 at the route gate
+     - \-
+     - \-
+     - +0.030 at the route gate
+     - 0
+     - \-
+     - worst path the claim pick, its fanout nets buffered, launched at 3.469 ns
+     - layout_13.rst

@@ -91,8 +91,8 @@ rerun from their tree-stage databases (A-13b and B-13b).
    * - B-13b (Release 1.0's flow, slew margin 60%)
      - 1,369 slew and 224 capacitance violations; 768 buffers in 700 nets, 941 cells resized;
        1,295 s
-     - -2.275 ns, then -1.434 ns at round 3,864 when this record was written
-     - see below
+     - -2.275, -1.434 ns
+     - setup -1.481 ns, hold +0.030 ns (0.000 ns before the gate's hold round)
 
 A-13b's gate reads the clock spread of the head's flow (clk registers 2.352 to 3.842 ns,
 skew 1.491 ns; ``cfg_clk`` 0.842 ns) and stops 0.213 ns short of the floor of -0.350 ns. Its
@@ -104,8 +104,12 @@ same family of paths was the worst of Release 1.0's own rebuild (run X of layout
 manager's pick and the link RAM are off the worst paths. The slew margin costs 22 minutes
 of ``repair_design`` at this step.
 
-B-13b, with the flow of Release 1.0, still read -1.434 ns on the flow manager's pick after
-about 3,900 repair rounds; its gate figure is not part of this record.
+B-13b, with the flow of Release 1.0, stops on the flow manager's pick again
+(``u_flow_mgr.wait_valid`` to ``read_op[7]``). The step buffered ``wait_valid`` (a
+``sg13g2_buf_16``, 0.586 ns of slew at the register) and the ``nand2_2`` after it now drives
+0.155 pF at 0.758 ns, but the register is clocked at 3.469 ns, late on that flow's tree, and
+the pick's logic stays about 6 ns long. The head's flow clocks the same register at 3.166 ns
+(A-13a).
 
 Not run: detailed routing, the ECO, the fix stage, the hand-off views and the sign-off run
 of any layout with the mend, since no draw passed the gate. The stopped database of A-13b

@@ -150,7 +150,8 @@ function sign-off in the CI dry run of 072f98b and `runs/layout_13.rst`):
 Open from this round:
 - a layout with the mend: A-13b stops 0.213 ns short of the route gate's floor on builder
   0's release arithmetic, the path family of Release 1.0's own rebuild; Release 1.0's flow
-  with the same change (B-13b) still read -1.434 ns on the claim pick when last read. No
+  with the same change (B-13b) stopped at -1.481 ns on the claim pick, launched late on
+  that flow's tree. No
   detailed route, ECO, fix stage, hand-off view or sign-off run has a layout with the mend,
   and the hand-off SDC rule has run only on made-up ports tables.
 
