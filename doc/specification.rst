@@ -598,9 +598,9 @@ both ports.
 The link RAM's clock gate does not wait for the port A arbitration, since its
 clock comes from the early macro branch. It opens in every cycle in which a walk
 step arrives, a walk waits, the prefetch wants a read, a builder asks for a
-descriptor or port B writes. These are all registers, and together they cover
-every read and write request; the wrapper's simulation model flags a request
-without the enable. The macro's own enables stay the exact requests.
+descriptor or port B writes. Each of these is a register or formed from
+registers alone, and together they cover every read and write request; the
+wrapper's simulation model flags a request without the enable. The macro's own enables stay the exact requests.
 
 Buffer sizing
 =============
