@@ -205,6 +205,11 @@ module usmac_builder
   // each, wherever the placer put it. The release terms are formed from the entry that will
   // be in the slot after the edge, so a grant that moves up has its terms at once, and they
   // count as settled once the copies of the scheduler's working copies have run for a cycle.
+  // The release time, room and oversize test are formed for both entries side by side, and
+  // the promote only picks one, so that no subtract or compare follows the release decision.
+  // The pick is written as and-or, not as a multiplexer, since synthesis would otherwise
+  // share one subtractor behind a multiplexer of its operands (opt_share) and put the
+  // subtract back after the decision.
   logic wait_clk;
   logic copies_fresh;
   logic slot_settled;
@@ -218,8 +223,13 @@ module usmac_builder
   logic slot_empty;
   logic slot_header;
   logic [15:0] slot_room;
-  logic [23:0] term_time;
   logic [15:0] term_length;
+  logic [23:0] next_release;
+  logic [23:0] held_release;
+  logic [15:0] next_room;
+  logic [15:0] held_room;
+  logic next_oversize;
+  logic held_oversize;
 
   usmac_clock_gate u_wait_gate (
     .clk       (clk),
@@ -242,16 +252,21 @@ module usmac_builder
     end
   end
 
-  assign term_time = promote ? next_time : slot_time;
   assign term_length = promote ? next_length : slot_length;
+  assign next_release = next_time - {8'd0, lead_copy};
+  assign held_release = slot_time - {8'd0, lead_copy};
+  assign next_room = next_length - 16'd8;
+  assign held_room = slot_length - 16'd8;
+  assign next_oversize = next_length > {2'd0, max_burst_copy};
+  assign held_oversize = slot_length > {2'd0, max_burst_copy};
 
   always_ff @(posedge wait_clk) begin
     timebase_sample <= timebase;
-    release_time <= term_time - {8'd0, lead_copy};
-    slot_oversize <= term_length > {2'd0, max_burst_copy};
+    release_time <= ({24{promote}} & next_release) | ({24{!promote}} & held_release);
+    slot_oversize <= (promote && next_oversize) || (!promote && held_oversize);
     slot_empty <= term_length == '0;
     slot_header <= term_length[15:3] != '0;
-    slot_room <= term_length - 16'd8;
+    slot_room <= ({16{promote}} & next_room) | ({16{!promote}} & held_room);
   end
 
   // Release
