@@ -1,4 +1,4 @@
-# Tie cells at their macro pins
+# Tie cells and clock gates at their macro pins
 
 # Every SRAM has about 200 BIST and margin inputs tied off, each by its own tie cell. Global placement drops many of
 # those cells inside the macro, and legalisation then pushes them out over the far edge, so their nets cross the whole
@@ -30,4 +30,27 @@ foreach inst [$block getInsts] {
 puts "moved $moved tie cells to their macro pins"
 if {$moved == 0} {
   error "no tie cell of a macro pin found"
+}
+
+# Macro clock gates
+# A macro's clock gate and its memory enable take the same registered request, so the placer can leave the gate
+# anywhere along that net. On the netlist of 47401c0 bank 4's gate landed 1,511 um from its macro, and the tree
+# stage's long-wire repair then buffered the gated clock net ahead of the macro clock buffer. Each gate is moved to
+# its macro's clock pin, just past the halo, so the tree, not the gate, drives the distance.
+set gates 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set clock_pin [$inst findITerm A_CLK]
+  set driver [[$clock_pin getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match *lgcp* [[[$driver getInst] getMaster] getName]]} {
+    error "[$inst getName]/A_CLK is not driven by its clock gate"
+  }
+  set gate [$driver getInst]
+  $gate setLocation {*}[usmac_pin_side_location $clock_pin [[$gate getMaster] getHeight] $gap]
+  $gate setPlacementStatus PLACED
+  incr gates
+}
+puts "moved $gates macro clock gates to their clock pins"
+if {$gates != 14} {
+  error "found $gates macro clock gates instead of 14"
 }
