@@ -337,10 +337,15 @@ continuation or poll is answered within 18 cycles of its request, whatever
 claims arrive, so when it returns nothing the next pad word comes at most 22
 cycles after the word before it. Without
 contention and with a first claim of at least 8 bytes, ``burstN_valid`` is low
-for 12 to 13 cycles between the second header word and the first payload word.
-It is low for up to 18 cycles when the segment starts in the last 8-byte word of
-a cell and fewer than 8 of its bytes lie in that word, because the next cell's
-descriptor is read only then. A segment whose claim needs a walk reads at most
+for 12 to 13 cycles between the second header word and the first payload word,
+or up to 14 when the claim leaves bytes queued and is walked. When fewer than 8
+of the segment's bytes lie in the cell where it starts (in a full cell, when it
+starts at byte 57 to 63), it is low for 18 cycles, or up to 19 when the claim is
+walked, because the next cell's descriptor is read only then. Each further cell
+that the first 8 bytes come from adds 6 cycles. The free-list prefetch can
+also take link RAM port A ahead of each of these descriptor reads, mostly while
+frames arrive, which delays the read by 1 cycle, or by up to 2 cycles together
+with the walk. A segment whose claim needs a walk reads at most
 16 cells and part of the 17th before the walk has ended, because a builder
 holds at most 16 cell releases and releases wait for the walk. A long claim
 therefore pauses the segment. For example, one channel alone with a
