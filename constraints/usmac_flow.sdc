@@ -25,9 +25,12 @@ source constraints/usmac_ports.sdc
 
 # Test controls
 # scan_en and test_mode are left free here so that repair sees the shift paths as well as the functional ones.
-# Their own fanout is timed for setup at the core period. Every sign-off mode holds both constant, so a hold check
-# on them would only add delay cells to the enable trees.
+# Every sign-off mode holds both constant, and they change only while both clocks run at the shift rate or are
+# stopped (integration notes, Scan and test). Their own fanout is therefore timed for setup over four clk periods,
+# 32.6 ns less the 2 ns outside, within the 40 ns shift period less its 8 ns outside budget. A hold check on them
+# would only add delay cells to the enable trees.
 set_input_delay {*}$core_arrival 2.0 [get_ports {scan_en test_mode}]
+set_multicycle_path -setup 4 -from [get_ports {scan_en test_mode}]
 set_false_path -hold -from [get_ports {scan_en test_mode}]
 
 # Scan chains

@@ -409,7 +409,10 @@ across blocks or domains adds its own.
 both resets inactive through the synchronisers' bypass and holds the memory
 enable of every SRAM low, so shifting never touches the arrays. In
 functional operation both must be 0. Only the functional and shift modes are
-timed.
+timed. Both signals must change only while the clocks run at the shift rate
+or are stopped, because the layout times their fanout within one shift period
+(the edge after a change must come at least 40 ns later, with at most 8 ns
+outside the block).
 
 The 14 SRAM macros have no test access at the boundary. Their BIST inputs
 (``A_BIST_CLK``, ``A_BIST_EN``, ``A_BIST_MEN``, ``A_BIST_WEN``,

@@ -34,10 +34,12 @@ if {$moved == 0} {
 
 # Macro clock gates
 # A macro's clock gate and its memory enable take the same registered request, so the placer can leave the gate
-# anywhere along that net. On the netlist of 47401c0 bank 4's gate landed 1,511 um from its macro, and the tree
-# stage's long-wire repair then buffered the gated clock net ahead of the macro clock buffer. Each gate is moved to
-# its macro's clock pin, just past the halo, so the tree, not the gate, drives the distance.
+# anywhere along that net, up to 1.5 mm from its macro, and the tree stage's long-wire repair then buffers the gated
+# clock net ahead of the macro clock buffer. A gate more than 700 um from its macro is moved to the macro's clock
+# pin, just past the halo. The others stay where they are: with every gate moved, global-route repair ended at
+# -0.998 ns on the link RAM's A_MEN (runs/layout_14.rst).
 set gates 0
+set moved_gates 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set clock_pin [$inst findITerm A_CLK]
@@ -45,12 +47,16 @@ foreach inst [$block getInsts] {
   if {$driver eq "NULL" || ![string match *lgcp* [[[$driver getInst] getMaster] getName]]} {
     error "[$inst getName]/A_CLK is not driven by its clock gate"
   }
+  incr gates
   set gate [$driver getInst]
+  lassign [$gate getLocation] gate_x gate_y
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  if {abs($gate_x - $pin_x) + abs($gate_y - $pin_y) <= 700 * $dbu} continue
   $gate setLocation {*}[usmac_pin_side_location $clock_pin [[$gate getMaster] getHeight] $gap]
   $gate setPlacementStatus PLACED
-  incr gates
+  incr moved_gates
 }
-puts "moved $gates macro clock gates to their clock pins"
+puts "moved $moved_gates of $gates macro clock gates to their clock pins"
 if {$gates != 14} {
   error "found $gates macro clock gates instead of 14"
 }
