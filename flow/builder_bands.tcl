@@ -66,3 +66,5 @@ for {set n 0} {$n < 4} {incr n} {
   puts [format "builder %d: %d release registers placed in (%.1f %.1f) (%.1f %.1f) um" $n [llength $members] \
     [expr {$low / double($dbu)}] [expr {$y / double($dbu)}] [expr {$high / double($dbu)}] [expr {$band_top / double($dbu)}]]
 }
+
+source flow/bank_registers.tcl

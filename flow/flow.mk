@@ -26,7 +26,7 @@ $(FLOW_STAMPS)/floorplan.hash: $(FLOW_STAMPS)/synth.hash flow-force
 	$(call stage_hash,Placement,flow/outline.tcl flow/tracks.tcl flow/fastroute.tcl flow/pins.tcl flow/pin_order.tcl flow/usmac.pins flow/plan.tcl flow/scan_replace.tcl flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_taps.tcl)
 
 $(FLOW_STAMPS)/place.hash: $(FLOW_STAMPS)/floorplan.hash flow-force
-	$(call stage_hash,Clock tree,flow/builder_bands.tcl flow/builder_bands_release.tcl flow/scan_stitch.tcl flow/tie_place.tcl flow/netlist_edit.tcl flow/ir_estimate.tcl)
+	$(call stage_hash,Clock tree,flow/builder_bands.tcl flow/bank_registers.tcl flow/builder_bands_release.tcl flow/scan_stitch.tcl flow/tie_place.tcl flow/netlist_edit.tcl flow/ir_estimate.tcl)
 
 $(FLOW_STAMPS)/cts.hash: $(FLOW_STAMPS)/place.hash flow-force
 	$(call stage_hash,Routing,flow/layer_rc.tcl flow/clock_tree.tcl flow/plan.tcl flow/post_cts.tcl flow/clock_local.tcl flow/pin_groups.tcl flow/gate_balance.tcl flow/netlist_edit.tcl)
