@@ -1103,6 +1103,23 @@ global placement diverged at its first iteration with those regions
 (GPL-0304). The floorplan check fails when one of these registers lies above
 the lowest banks or more than 20 um outside its builder's burst pin span.
 
+Bank read registers
+-------------------
+
+A bank reads in over 6 ns at the slow corner, so even on the early macro branch
+about 1.3 ns is left for the wire from a data output pin to its read register.
+The placement stage therefore lays each bank's 64 read registers in two rows
+just past the halo on its pin side, each register at its pin's column, and holds
+them there through global placement, so that the scan chains are ordered with
+them in place. The long crossing to the crossbar's return registers then starts
+from a register and has a whole cycle.
+
+A macro's clock gate takes the same registered request as the macro's memory
+enable, so the placer may put it anywhere along that net. A gate placed more
+than 700 um from its macro's clock pin is moved next to the pin after global
+placement, since a longer gated clock net gets buffered by the tree builder
+ahead of the macro's own clock buffer.
+
 Power grid
 ==========
 
