@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 set released 0
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "FIRM"} continue
-  if {![regexp {^(u_builder[0-3]|u_xbar\.u_bank[0-7])\.} [$inst getName]]} continue
+  if {![regexp {^(u_builder[0-3]\.|u_xbar\.u_bank[0-7]\.read_data)} [$inst getName]]} continue
   $inst setPlacementStatus PLACED
   incr released
 }

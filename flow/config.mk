@@ -74,9 +74,6 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = flow/tie_place.tcl
 export PRE_RESIZE_TCL = flow/builder_bands_release.tcl
 export POST_DETAIL_PLACE_TCL = flow/ir_estimate.tcl
-# The placement improver after legalisation stopped with "bad optional access" once the banks' read registers sat at
-# their pins, a fault of improve_placement beside multi-height SRAM blocks, so detailed placement only legalises.
-export ENABLE_DPO = 0
 
 # Clock tree
 # Every stage's estimates read the platform's wire parasitics with the signal layers' capacitance fitted to an
