@@ -791,3 +791,69 @@ fast_1p32V_m40C. A dash means the stage did not produce the figure.
      - \-
      - worst path the claim pick, its fanout nets buffered, launched at 3.469 ns
      - layout_13.rst
+   * - 14a (A and B)
+     - 47401c0
+     - stopped in the tree stage
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - bank 4's macro clock gate 1,511 um from its pin, buffered by the tree stage's long-wire repair
+     - layout_14.rst
+   * - A-14b
+     - 0cfdf0d, every macro clock gate moved to its pin
+     - stopped by hand in the global-route hold repair
+     - -0.998 after the global-route repair
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - worst the link RAM's A_MEN
+     - layout_14.rst
+   * - B-14b
+     - 0cfdf0d's step for gates over 700 um from their pins, trial in the clone
+     - stopped at the route gate
+     - -1.562 at the route gate
+     - \-
+     - \-
+     - +0.030 at the route gate
+     - 0
+     - \-
+     - scan_en into builder 3's clock gate, timed at the core period; clk skew 2.067 ns at the gate
+     - layout_14.rst
+   * - A-14c
+     - af139b4, scan_en and test_mode timed over four periods
+     - stopped by hand in the global-route hold repair
+     - -0.691 after the global-route repair
+     - \-
+     - \-
+     - -1.410 in the hold repair
+     - \-
+     - \-
+     - worst bank 0's read data; hold on u_regs.axil_rdata[21]
+     - layout_14.rst
+   * - B-14e
+     - b244017 (bank macros released to PLACED by mistake)
+     - stopped in the tree stage
+     - -1.060 in the tree stage
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - builder 2's clock gate enable; not valid, see the record
+     - layout_14.rst
+   * - A-14g
+     - 30da8e5
+     - stopped by hand in the global-route hold repair
+     - +0.015 in the tree stage; -0.493 after the global-route repair
+     - \-
+     - \-
+     - +0.031 in the tree stage; -0.789 in the global-route hold repair
+     - \-
+     - \-
+     - worst the claim pick into u_flow_mgr.read_op[27]; clock nets routed round the banks on Metal2 and Metal3
+     - layout_14.rst
