@@ -195,3 +195,46 @@ The tree stage builds and balances the tree on clock wires estimated on Metal4 a
 global routing takes round a macro on Metal2 and Metal3 come out later than the tree stage
 balanced them, and short paths into those registers lose hold. Setup loses on the same
 detours; the launch and capture of the claim pick were not read at global route.
+
+Clock nets held to Metal4 and Metal5
+------------------------------------
+
+The same probe, with ``set_routing_layers -clock Metal4-Metal5`` added before the global
+route, on A-14g's ``4_cts.odb``. Global routing needed 19 extra rounds and ended without
+overflow (the stage itself, in B's run below, the same). A session of its own then read
+both written databases on their global-route parasitics:
+
+.. list-table:: A-14g's tree stage, global route before repair (slow setup, fast hold)
+   :header-rows: 1
+
+   * - Clock nets
+     - Setup WNS (ns)
+     - Setup TNS (ns)
+     - Setup misses
+     - Hold WNS (ns)
+     - Hold TNS (ns)
+     - Hold misses
+   * - every signal layer (the stage of 30da8e5)
+     - -2.33
+     - -405.49
+     - 815
+     - -1.27
+     - -138.00
+     - 700
+   * - Metal4 and Metal5
+     - -2.85
+     - -307.78
+     - 700
+     - -0.57
+     - -26.19
+     - 196
+
+Every clock net's guides now lie on Metal4 and Metal5 apart from the via stacks at its pins.
+``clk_split_0_1_0_0_net`` still runs 2,146 um for its box of 737 um, round the banks, and
+491 clock nets run over twice their box and over 300 um (401 before), but on layers of a
+quarter of the resistance. Bank 2's ``read_data[45]`` scan input, the worst hold endpoint
+before, reads -0.57 ns, and the claim pick into ``u_flow_mgr.read_op[27]`` -1.279 ns
+(-1.391 ns before), launched at 3.406 ns from ``u_flow_mgr.wait_valid`` (3.789 ns before).
+The worst setup endpoint is now ``u_xbar.bank_address[29]`` (-2.85 ns), a single path that
+was not read. The builders' gate enables (-1.28 ns) are nets that the stage's
+``repair_design`` buffers.

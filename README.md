@@ -28,21 +28,25 @@ What is closed and what is open). Fix-1 is tree 8's route (route-8), its ECO eco
 fix stage after it (`make eco` with the flow of cba8046, `runs/eco_11.rst`). Each row names
 its run; where a row gives two layouts, fix-1's figure comes first.
 
-The head of main carries two RTL changes after Release 1.0, the flow manager's continuation
-mend (`runs/rtl_3.rst`) and the link RAM gate's enable from registers (8066954,
-`runs/layout_13.rst`), and has **no layout**: every `make eco` with the mend stopped at the
-global-route gate, the closest at -0.563 ns against a floor of -0.350 ns (A-13b,
-`runs/layout_12.rst` and `runs/layout_13.rst`). Its bench, coverage and mutant figures, from
-the function sign-off inside the CI dry run of 072f98b, are given in the rows below; every
-layout figure is fix-1's, on the RTL before both changes.
+The head of main carries three RTL changes after Release 1.0: the flow manager's
+continuation mend (`runs/rtl_3.rst`), the link RAM gate's enable from registers (8066954,
+`runs/layout_13.rst`) and the builder's release terms formed side by side (47401c0,
+`runs/layout_14.rst`). It has **no layout**: no `make eco` with the mend has passed the
+global-route gate. The closest, A-14g on 30da8e5, met setup and hold at the tree stage
+(+0.015 and +0.031 ns), lost them at global route (setup -0.493 ns after the stage's repair
+against the gate's floor of -0.350 ns, hold -1.246 ns on 867 endpoints) and was stopped by
+hand in the hold repair (`runs/layout_14.rst`). Its bench, coverage and mutant figures, from
+the function sign-off inside the CI dry run of 30da8e5 (seven of seven landing checks
+passed), are given in the rows below; every layout figure is fix-1's, on the RTL before
+these changes.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, workload run | 7 bytes/cycle at 8 staging entries (specification, Staging FIFO). Sign-off holds the stricter goal of 8.0. | 8.000 | signoff-11 |
 | Dispatch to first burst word, without contention | 12 cycles | 10 in the latency run (signoff-11, and `make sim` at 800bb31); 11 behind one zero-length grant (`make sim` at b853286) | signoff-11, `make sim` |
 | Continuation or poll answered | 18 cycles from the request (Interface, Burst ports) | head: at most 11 over fourteen runs; pause inside a segment 4, 7 and 13 cycles in the continuation case against 22 | `make sim` at 800bb31 |
-| Bench runs, RTL | all pass | 16 of 16 items (twelve runs); head: 16 of 16, and 14 of 14 `make sim` runs (at 8066954) | signoff-11; head: `signoff run --only lock,design,bench,coverage,mutants` in the CI dry run of 072f98b |
-| Line and branch coverage | 90% | 99.856% and 99.323%; head: 99.860% and 99.180% (the link RAM wrapper's new assertion adds a branch that no run takes, with `test_mode` high) | the same |
+| Bench runs, RTL | all pass | 16 of 16 items (twelve runs); head: 16 of 16, and 14 of 14 `make sim` runs (at 47401c0) | signoff-11; head: `signoff run --only lock,design,bench,coverage,mutants` in the CI dry run of 30da8e5 |
+| Line and branch coverage | 90% | 99.856% and 99.323%; head: 99.860% and 99.178% (the link RAM wrapper's assertion adds a branch that no run takes, with `test_mode` high) | the same |
 | Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, all 20 control mutants; head: 27 of 30, 19 of 20 control. The survivors are listed in `runs/bench_mutants.rst` | the same |
 | Bench runs, synthesised and final netlists | all pass | 24 of 24 items | signoff-11 |
 | Logic cells | 32,000 planned (corrected to 49,500) | 52,839 (112,904 synthesised standard cells less 60,065 synthesis buffers; 14 macros besides) | synthesis of route-7 and route-8 (the same RTL and synthesis) |
@@ -285,6 +289,8 @@ Changes after the freeze, each for a report (`runs/rtl_2.rst`, `runs/rtl_3.rst`)
 | a5fd003 | design review G1 and G2: release gap of 16 cycles against 12; slot registers placed in the north | two-entry grant slot, a register at each end of the dispatch report, release registers held in the builders' bands | 52,853 logic cells, 11,756 registers (with 2f8dc3b) |
 | 2f8dc3b | route-6's worst extracted path: the pair write enable compared at the far end of the die | the ingress registers the pair write strobe | 4 registers more |
 | 843d6ff | a continuation waited 2,402 cycles behind 600 later first claims of its flow (`runs/rtl_3.rst`) | continuations of a superseded segment refused outside the pipeline; the others round robin, and ahead of first claims once three have passed them | see the layout below |
+| 8066954 | the link RAM's clock gate, on the early macro branch, was the worst endpoint at the global-route gate on the mend's netlist (-1.229 ns, `runs/layout_13.rst`) | the gate's enable from registers, covering every request | no layout yet |
+| 47401c0 | A-13b's worst path at the global-route gate ran through two 24-bit subtracts in series in builder 0's release (-0.563 ns, `runs/layout_14.rst`) | release time, room and oversize test formed for both slot entries and picked by the promote; proved equal to 4c9315e's builder by `runs/layout_14_equiv.sh` | no layout yet |
 
 ## Use
 
