@@ -137,7 +137,40 @@ Release 1.0 is commit 0258bd0 and the layout fix-1 that the flow builds from it.
 
 ## What is closed and what is open
 
-Closed in this round (commits 8066954 to the head; figures from `make sim` at 8066954, the
+Closed in this round (commits 47401c0 to the head; figures from `runs/layout_14.rst`, `make
+sim` at 47401c0 and the CI dry run of 30da8e5):
+- builder 0's release arithmetic, A-13b's worst path at the route gate (-0.563 ns): the
+  release time, room and oversize test are formed for both slot entries and picked by the
+  promote, so no subtract follows the release decision. `runs/layout_14_equiv.sh` proves the
+  builder equal to 4c9315e's (2,679 signals) and fails on a copy with the pick swapped;
+- Interface, Burst ports: the pause before the first payload word for a first claim that is
+  walked, and with the free-list prefetch (a494867);
+- `scan_en` and `test_mode` are timed in the flow over four clk periods, since every
+  sign-off mode holds them and they change only at the shift rate or with the clocks
+  stopped (integration notes, Scan and test); at the core period they made the builders'
+  clock gates the worst endpoints (B-14b, -1.562 ns);
+- a macro clock gate placed over 700 um from its macro moves to its clock pin (bank 4's
+  gate lay 1,511 um away on 47401c0's placement and stopped the tree stage);
+- each bank's 64 read registers lie in two rows at its output pins (specification, Bank read
+  registers); A-14g met setup and hold at the tree stage (+0.015 and +0.031 ns), the first
+  tree stage of the round to do so;
+- the tree stage balances the clock tree on wires estimated on Metal4 and Metal5, while
+  global routing had laid the clock nets on every layer and round the banks on Metal2 and
+  Metal3, 0.6 ns later than estimated on one branch of bank 2. The clock nets are now held
+  to Metal4 and Metal5 in global routing (f665bab); on A-14g's placement, before repair,
+  hold misses fell from 700 to 196 and setup TNS from -405 to -308 ns.
+
+Open from this round:
+- a layout with the mend: no `make eco` on the head has passed the global-route gate. A-14g
+  (30da8e5) ended the stage's setup repair at -0.493 ns on the claim pick into
+  `u_flow_mgr.read_op[27]`, launched 1.16 ns after its capture, and was stopped in a hold
+  repair that legalised and rerouted in every round (-1.246 to -0.789 ns in 15 minutes).
+  No detailed route, ECO, fix stage, hand-off view or sign-off run has a layout with the
+  mend, and the hand-off SDC rule has run only on made-up ports tables;
+- the flow's multicycle on `scan_en` and `test_mode` rests on the integration notes' rule
+  for the chip, which no testbench assertion of this block checks.
+
+Closed in the round of the link RAM gate (commits 8066954 to f487803; figures from `make sim` at 8066954, the
 function sign-off in the CI dry run of 072f98b and `runs/layout_13.rst`):
 - the link RAM's clock gate took its enable from the port A arbitration and a compare on
   the selected address, and was clocked on the early macro branch, which made it the worst
@@ -150,14 +183,6 @@ function sign-off in the CI dry run of 072f98b and `runs/layout_13.rst`):
 - the global-route step's `repair_design` left the claim pick's fanout nets at 1.5 to
   2.1 ns of slew, which its sizing-only repair cannot mend; with a slew margin of 60% the
   route gate moved from -1.905 to -0.563 ns on the head's flow (A-13a, A-13b).
-
-Open from this round:
-- a layout with the mend: A-13b stops 0.213 ns short of the route gate's floor on builder
-  0's release arithmetic, the path family of Release 1.0's own rebuild; Release 1.0's flow
-  with the same change (B-13b) stopped at -1.481 ns on the claim pick, launched late on
-  that flow's tree. No
-  detailed route, ECO, fix stage, hand-off view or sign-off run has a layout with the mend,
-  and the hand-off SDC rule has run only on made-up ports tables.
 
 Closed in the round of the continuation mend (commits 843d6ff to 1125389; figures from `make sim`, the function
 sign-off run on d24a1d4 and the records named):
