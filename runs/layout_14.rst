@@ -238,3 +238,35 @@ before, reads -0.57 ns, and the claim pick into ``u_flow_mgr.read_op[27]`` -1.27
 The worst setup endpoint is now ``u_xbar.bank_address[29]`` (-2.85 ns), a single path that
 was not read. The builders' gate enables (-1.28 ns) are nets that the stage's
 ``repair_design`` buffers.
+
+B-14h: the global-route stage with the clock nets held
+------------------------------------------------------
+
+B-14h is ``make grt`` in a clone of 30da8e5 whose ``flow/route_prepare.tcl`` carried the
+``set_routing_layers`` line of f665bab (with a shorter comment), on a copy of A-14g's build
+folder, so that only the global-route stage ran again. A-14g's tree stage is the head's:
+``make eco`` on f665bab from an empty build folder, started as a check, gave the same tree
+stage (168 gate copies, setup +0.01 ns and hold +0.03 ns) and was stopped in its
+global-route repair once B-14h had read the gate.
+
+- Global route: 19 extra rounds, no overflow, 6 minutes.
+- ``repair_design``: 1,063 buffers on 773 nets, 45 minutes.
+- Setup repair: -1.968 to -0.246 ns over 928 endpoints, worst at the end the link RAM's
+  ``A_MEN`` (A-14g: -1.529 to -0.493 ns).
+- Hold repair: 573 endpoints from -0.582 ns (TNS -70.4 ns) to +0.030 ns in 650 rounds with
+  185 buffers; the setup and hold repair together took 67 minutes.
+- Gate: hold -0.150 ns after the stage's repair (a removal check of builder 1's
+  ``desc_cell[7]`` from the core reset synchroniser), +0.030 ns after the gate's own hold
+  round. Then::
+
+     route gate: clk registers 11577, mean 2.781 ns, earliest 2.273 ns, latest 4.233 ns, skew 1.960 ns
+     route gate: cfg_clk registers 193, mean 2.550 ns, earliest 2.272 ns, latest 2.966 ns, skew 0.693 ns
+     route gate: setup -0.418 ns, hold 0.030 ns, setup floor -0.350 ns
+
+The gate stopped the run 0.068 ns short of its floor. The worst path is the claim pick
+again, ``u_flow_mgr.wait_valid`` to ``u_flow_mgr.read_op[24]``: 7.14 ns of data path,
+launched at 3.431 ns and captured at 2.362 ns, so the tree costs it 1.07 ns. In the gate's
+arrival table (slow, from the port) ``wait_valid`` arrives at 3.267 ns and ``read_op[24]``
+at 2.667 ns; 864 of the 11,577 clk registers arrive after 3.3 ns, the latest being bank 2's
+read registers (4.007 to 4.233 ns), whose leaf nets run round the banks from buffers
+between banks 0 and 1.
