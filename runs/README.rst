@@ -857,3 +857,14 @@ fast_1p32V_m40C. A dash means the stage did not produce the figure.
      - \-
      - worst the claim pick into u_flow_mgr.read_op[27]; clock nets routed round the banks on Metal2 and Metal3
      - layout_14.rst
+   * - B-14h
+     - 30da8e5 with f665bab's clock layers, A-14g's tree stage
+     - stopped at the route gate
+     - -0.418 at the route gate
+     - \-
+     - \-
+     - +0.030 at the route gate
+     - 0
+     - \-
+     - worst the claim pick, launched 1.07 ns after its capture; clk skew 1.960 ns at the gate
+     - layout_14.rst
