@@ -32,10 +32,10 @@ The head of main carries three RTL changes after Release 1.0: the flow manager's
 continuation mend (`runs/rtl_3.rst`), the link RAM gate's enable from registers (8066954,
 `runs/layout_13.rst`) and the builder's release terms formed side by side (47401c0,
 `runs/layout_14.rst`). It has **no layout**: no `make eco` with the mend has passed the
-global-route gate. The closest, A-14g on 30da8e5, met setup and hold at the tree stage
-(+0.015 and +0.031 ns), lost them at global route (setup -0.493 ns after the stage's repair
-against the gate's floor of -0.350 ns, hold -1.246 ns on 867 endpoints) and was stopped by
-hand in the hold repair (`runs/layout_14.rst`). Its bench, coverage and mutant figures, from
+global-route gate. The closest is B-14h, the global-route stage of the head's flow on the
+tree stage of A-14g (30da8e5), which met setup and hold at the tree stage (+0.015 and
++0.031 ns): it stopped at the gate at -0.418 ns against a floor of -0.350 ns, with hold
+met (`runs/layout_14.rst`). Its bench, coverage and mutant figures, from
 the function sign-off inside the CI dry run of 30da8e5 (seven of seven landing checks
 passed), are given in the rows below; every layout figure is fix-1's, on the RTL before
 these changes.
@@ -161,12 +161,16 @@ sim` at 47401c0 and the CI dry run of 30da8e5):
   hold misses fell from 700 to 196 and setup TNS from -405 to -308 ns.
 
 Open from this round:
-- a layout with the mend: no `make eco` on the head has passed the global-route gate. A-14g
-  (30da8e5) ended the stage's setup repair at -0.493 ns on the claim pick into
-  `u_flow_mgr.read_op[27]`, launched 1.16 ns after its capture, and was stopped in a hold
-  repair that legalised and rerouted in every round (-1.246 to -0.789 ns in 15 minutes).
-  No detailed route, ECO, fix stage, hand-off view or sign-off run has a layout with the
-  mend, and the hand-off SDC rule has run only on made-up ports tables;
+- a layout with the mend: no `make eco` on the head has passed the global-route gate. With
+  the clock nets held to Metal4 and Metal5, B-14h (the head's global-route stage on A-14g's
+  tree stage, which `make eco` on f665bab reproduced) stopped at the gate at -0.418 ns
+  against the floor of -0.350 ns, hold met (+0.030 ns), clk skew 1.960 ns. Its worst path
+  is the claim pick, `u_flow_mgr.wait_valid` to `u_flow_mgr.read_op[24]`, launched 1.07 ns
+  after its capture; 864 clk registers arrive after 3.3 ns, the latest bank 2's read
+  registers (4.23 ns), whose leaf nets run round the banks. The stage took about two hours
+  (`repair_design` 45 minutes, setup and hold repair 67 minutes). No ECO, fix stage,
+  hand-off view or sign-off run has a layout with the mend, and the hand-off SDC rule has
+  run only on made-up ports tables;
 - the flow's multicycle on `scan_en` and `test_mode` rests on the integration notes' rule
   for the chip, which no testbench assertion of this block checks.
 
