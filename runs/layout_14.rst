@@ -270,3 +270,12 @@ arrival table (slow, from the port) ``wait_valid`` arrives at 3.267 ns and ``rea
 at 2.667 ns; 864 of the 11,577 clk registers arrive after 3.3 ns, the latest being bank 2's
 read registers (4.007 to 4.233 ns), whose leaf nets run round the banks from buffers
 between banks 0 and 1.
+
+To read how far the gate's stopped database is from a routed layout, it was copied in the
+trial build as the stage's result (with the tree stage's SDC) and ``make eco`` went on from
+there, outside the flow's own rule, as a measurement only. Detailed routing took the first
+pass from 32,572 violations to none in four rounds (about 50 minutes, 8 threads), with
+7,750,153 um of wire (Metal2 1,659,896, Metal3 2,699,258, Metal4 1,320,177 and Metal5
+2,070,820 um) and 608,465 vias; a first antenna round routed clean again and left 4 nets
+over the antenna rule, and a second round was running when the session ended. There is no
+extraction, ECO or picture of it.
