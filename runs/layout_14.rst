@@ -279,3 +279,12 @@ pass from 32,572 violations to none in four rounds (about 50 minutes, 8 threads)
 2,070,820 um) and 608,465 vias; a first antenna round routed clean again and left 4 nets
 over the antenna rule, and a second round was running when the session ended. There is no
 extraction, ECO or picture of it.
+
+Next
+----
+
+Read from B-14h, in the order of what they cost at its gate: the claim pick launched on a
+late branch (``wait_valid`` 0.6 ns after ``read_op`` in the arrival table), bank 2's read
+registers on leaf nets that run round the banks from buffers between banks 0 and 1 (a tap
+of their own in their channel would keep them there), and the stage's two hours, most of
+it in ``repair_design`` and in a hold repair that legalises and reroutes every round.

@@ -168,7 +168,9 @@ Open from this round:
   is the claim pick, `u_flow_mgr.wait_valid` to `u_flow_mgr.read_op[24]`, launched 1.07 ns
   after its capture; 864 clk registers arrive after 3.3 ns, the latest bank 2's read
   registers (4.23 ns), whose leaf nets run round the banks. The stage took about two hours
-  (`repair_design` 45 minutes, setup and hold repair 67 minutes). No ECO, fix stage,
+  (`repair_design` 45 minutes, setup and hold repair 67 minutes). Its stopped database,
+routed as a measurement outside the flow's rule, came out of detailed routing clean in
+four rounds. No extraction, ECO, fix stage,
   hand-off view or sign-off run has a layout with the mend, and the hand-off SDC rule has
   run only on made-up ports tables;
 - the flow's multicycle on `scan_en` and `test_mode` rests on the integration notes' rule
