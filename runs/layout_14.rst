@@ -288,3 +288,6 @@ late branch (``wait_valid`` 0.6 ns after ``read_op`` in the arrival table), bank
 registers on leaf nets that run round the banks from buffers between banks 0 and 1 (a tap
 of their own in their channel would keep them there), and the stage's two hours, most of
 it in ``repair_design`` and in a hold repair that legalises and reroutes every round.
+
+Not read yet: whether the clock stage and the ECO, which source ``flow/fastroute.tcl`` and
+route incrementally, keep the clock nets on Metal4 and Metal5; B-14h did not reach them.
