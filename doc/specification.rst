@@ -899,9 +899,9 @@ gate moves up its branch and an early one gets a delay cell at its clock
 input. The early branch of the ten slow macros and the ``cfg_clk`` balance
 are set last, on this tree.
 
-The tree stage estimates clock wires on Metal4 and Metal5, and global
-routing holds every clock net to those two layers, apart from the via
-stacks at its pins. The estimate still takes a straight line where the
+The tree stage estimates clock wires on Metal4 and Metal5, and the
+global-route stage holds every clock net to those two layers, apart from
+the via stacks at its pins. The estimate still takes a straight line where the
 route goes round a macro, so per tap the routed arrivals differ from the
 estimate, while the registers of one compact tap stay within a few
 picoseconds of each other. The ECO on the

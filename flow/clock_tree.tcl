@@ -14,12 +14,12 @@ set ::clock_trunk_nets {}
 
 # Clock wires on Metal4 and Metal5
 # The platform estimates clock wires at 2.5 ohm/um, four times what Metal4 and Metal5 give, and the builder sizes its
-# segments by that estimate. Global routing holds the clock nets to the same two layers (flow/route_prepare.tcl). When
-# the trunks still ran straight over the link RAM and the flow table, where no vertical layer is free, the router
-# kept 40 GCells of the cfg_clk trunk at an overflow of 200 through 59 iterations; they now move aside of the macros
-# (usmac_clear_column below). The trunks also route at the default
-# width and spacing: with double width and spacing, global routing around the link RAM and the flow table could not
-# clear overflow (458 after 59 iterations in route-3, and the router itself dropped the rule on one H-tree net).
+# segments by that estimate. The global-route stage holds the clock nets to the same two layers
+# (flow/route_prepare.tcl). When the trunks still ran straight over the link RAM and the flow table, where no vertical
+# layer is free, the router kept 40 GCells of the cfg_clk trunk at an overflow of 200 through 59 iterations; they
+# now move aside of the macros (usmac_clear_column below). The trunks also route at the default width and spacing:
+# with double width and spacing, global routing around the link RAM and the flow table could not clear overflow
+# (458 after 59 iterations in route-3, and the router itself dropped the rule on one H-tree net).
 set_wire_rc -clock -layers {Metal4 Metal5}
 
 # A point moved out of any macro and its halo, to the nearest side

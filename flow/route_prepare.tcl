@@ -10,9 +10,9 @@ set_global_routing_layer_adjustment Metal3 0.4
 # The tree stage builds and balances the tree on clock wires estimated on Metal4 and Metal5 (flow/clock_tree.tcl).
 # Routed on every layer, A-14g's clock nets went round the banks on Metal2 and Metal3, and a capture branch of bank 2's
 # read registers came 0.62 ns later at fast than estimated. Held to Metal4 and Metal5, apart from the via stacks at
-# their pins, the same placement routed without overflow, with 196 hold misses at TNS -26 ns against 700 at -138 ns and
-# setup TNS -308 ns against -405 ns before repair (runs/layout_14.rst). The trunks move aside of the macros
-# (flow/clock_tree.tcl), so no upright clock run has to cross an SRAM.
+# their pins, the same placement had 196 hold misses at TNS -26 ns against 700 at -138 ns and setup TNS -308 ns
+# against -405 ns before repair, and the stage routed it without overflow (B-14h, runs/layout_14.rst). The trunks
+# move aside of the macros (flow/clock_tree.tcl), so no upright clock run has to cross an SRAM.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
 
 source flow/route_repair.tcl

@@ -868,3 +868,14 @@ fast_1p32V_m40C. A dash means the stage did not produce the figure.
      - \-
      - worst the claim pick, launched 1.07 ns after its capture; clk skew 1.960 ns at the gate
      - layout_14.rst
+   * - probe-14 clock layers
+     - 30da8e5 with and without f665bab's set_routing_layers line, A-14g's tree stage
+     - global route, no repair
+     - -2.33 without, -2.85 with, before repair
+     - \-
+     - -405.49 without, -307.78 with
+     - -1.27 without, -0.57 with (hold TNS -138.00 and -26.19)
+     - not read in the probes (0 in B-14h's stage)
+     - \-
+     - decided f665bab: 700 hold misses fell to 196, 815 setup misses to 700
+     - layout_14.rst

@@ -200,9 +200,10 @@ Clock nets held to Metal4 and Metal5
 ------------------------------------
 
 The same probe, with ``set_routing_layers -clock Metal4-Metal5`` added before the global
-route, on A-14g's ``4_cts.odb``. Global routing needed 19 extra rounds and ended without
-overflow (the stage itself, in B's run below, the same). A session of its own then read
-both written databases on their global-route parasitics:
+route, on A-14g's ``4_cts.odb``. The probes routed with ``-allow_congestion`` and their
+logs do not show the router's overflow; the stage itself, in B-14h below, needed 19 extra
+rounds and ended without overflow. A session of its own then read both written databases
+on their global-route parasitics:
 
 .. list-table:: A-14g's tree stage, global route before repair (slow setup, fast hold)
    :header-rows: 1
