@@ -9,7 +9,8 @@
 # Removing the chains after the repair put their loads back on the critical drivers (setup -0.012 to -0.438 ns) and
 # crashed in remove_buffers on tree 5 (GlobalRouter::removeNet). Without the buffering moves the repair ended at
 # -0.168 ns instead of -0.012 ns, and the gate read -0.272 ns instead of -0.460 ns, with no chain (runs/route_8.rst).
-# Buffers for long wires and high fanout come from the stage's repair_design before this repair, which is unchanged.
+# Buffers for long wires and high fanout come from the stage's repair_design before this repair, which is unchanged,
+# and from the route gate's setup round at zero margin (flow/route_gate.tcl).
 
 # Port budgets on this stage's parasitics
 # The SDC loaded here is the clock tree stage's written copy, whose port budgets name the registers that
