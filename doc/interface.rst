@@ -687,11 +687,28 @@ Requests that meet
        started padding, or in the next segment. Bytes stay in order either
        way.
    * - builders and the ingress on one bank
-     - The ingress write goes first, the builders are served round robin.
-       Only throughput shows it at the ports.
+     - The ingress write goes first, and the builders are served round
+       robin. Frames of at most 8 bytes that arrive back to back write bank
+       0 in consecutive cycles and can hold a builder's read of that bank
+       for up to 3 cycles. A pause on the burst port (``burstN_valid`` low
+       inside a segment) can therefore be up to 3 cycles longer than without
+       the writes, and a short pause can appear inside a segment.
    * - a read and a write of one link RAM address in one cycle
-     - The read is held one cycle and returns the new word. Not visible at
-       the ports.
+     - The read is held one cycle and returns the new word. This happens,
+       for example, when an append writes the frame link into the cell where
+       a walked claim ends while that cell is read. A held descriptor read
+       can make a pause 1 cycle longer (for example the pause before the
+       first payload word), and the rest of the segment and the builder's
+       idle then come 1 cycle later. A held walk read ends the walk 1 cycle
+       later.
+   * - a builder's descriptor read, the walk and the free-list prefetch on
+       link RAM port A
+     - The walk takes turns with the other reads when both ask, the prefetch
+       goes ahead of every descriptor read, and the builders' descriptor
+       reads are served round robin. With one builder reading, a descriptor
+       read waits for at most one walk read and one prefetch, and each cycle
+       it waits adds a cycle to the pause before the first payload word
+       (Burst ports).
    * - append, claim and head write-back on one flow in adjacent cycles
      - All take effect in the order the flow manager accepts them. No update
        is lost.

@@ -193,12 +193,16 @@ continuation claim as soon as it has requested the last claimed word. A frame
 that was queued meanwhile follows the previous one with no pad byte between
 them. At 8 entries the staged words do not cover the round trip, so without
 contention ``burstN_valid`` drops for 7 to 10 cycles at that boundary when the
-segment holds at least 64 bytes of the frame before it. After a shorter part of
-that frame the drop is longer, up to 22 cycles. A continuation that returns 0 means the queue
-has run dry. The builder then fills the rest of the current word with
-pad bytes, sends whole pad words while nothing is staged, and after every 32
-pad words polls the flow with another continuation for all the bytes the grant
-still has to send. No pad word is formed between the poll and its response, so
+segment holds at least 64 bytes of the frame before it, and for 8 to 16 cycles
+when it holds 8 to 63 bytes. When the first claim of the segment brings fewer
+than 8 bytes, the first payload word itself waits for the new frame, and
+``burstN_valid`` stays low for 28 to 29 cycles after the second header word.
+The continuation is answered 5 to 6 cycles after its request, and the rest of
+the drop is the descriptor and bank reads of the new frame. A continuation
+that returns 0 means the queue has run dry. The builder then fills the rest of
+the current word with pad bytes, sends whole pad words while nothing is
+staged, and after every 32 pad words polls the flow with another continuation
+for all the bytes the grant still has to send. No pad word is formed between the poll and its response, so
 ``burstN_valid`` can drop for those cycles and the poll's room is exact. When a
 poll returns bytes, the builder fetches them and goes back to ordinary
 continuations. Polling stops when fewer than 4 bytes of the grant are left.
