@@ -14,16 +14,11 @@
 # +0.012 ns with hold unchanged at +0.030 ns after the legalisation and incremental route that follow it here
 # (runs/layout_15.rst).
 
-# A round's cells are legalised, their nets routed globally, and antennas repaired on the new route.
+# A round's cells are legalised and their nets routed globally
 proc usmac_gate_reroute {report} {
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/$report
-  estimate_parasitics -global_routing
-  if {[check_antennas]} {
-    repair_antennas
-    check_placement -verbose
-  }
   estimate_parasitics -global_routing
 }
 
@@ -42,6 +37,16 @@ if {$hold < 0} {
   report_checks -path_delay min -format full_clock_expanded -fields {slew cap input_pins} -digits 3
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
   usmac_gate_reroute congestion_route_gate.rpt
+}
+
+# Antennas of both rounds
+# They are repaired once, after the last repair_timing. In A-15a the hold round's repair_timing stopped with EST-0104
+# (inconsistent parasitics state) when it followed an antenna repair that had added a diode for the setup round's
+# nets, although the parasitics had been estimated again in between.
+if {[check_antennas]} {
+  repair_antennas
+  check_placement -verbose
+  estimate_parasitics -global_routing
 }
 
 # Clock arrivals on the global-route parasitics
