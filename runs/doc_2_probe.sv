@@ -484,6 +484,16 @@ module doc_2_probe;
     end
   endtask
 
+  // Earlier grant that takes the first bytes of the queue
+  task automatic claim_cut(int flow, int cut);
+    if (cut > 0) begin
+      send_grant(0, flow, 8 + cut, timebase[23:0] + 24'd3);
+      segment_payload_a[0].push_back(-2);
+      wait_cycles(60);
+      wait_quiet();
+    end
+  endtask
+
   // Continuation at a segment boundary. The first claim takes the rest of frame A, and frame B
   // is appended between that claim and the continuation request.
   int boundary_flow;
@@ -496,12 +506,7 @@ module doc_2_probe;
     send_frame(boundary_flow, a_length, cycle);
     wait_cycles(20);
     wait_quiet();
-    if (cut > 0) begin
-      send_grant(0, boundary_flow, 8 + cut, timebase[23:0] + 24'd3);
-      segment_payload_a[0].push_back(-2);
-      wait_cycles(60);
-      wait_quiet();
-    end
+    claim_cut(boundary_flow, cut);
     due = timebase + 32'd8;
     send_grant(0, boundary_flow, 8 + (a_length - cut) + b_length + 12, due[23:0]);
     segment_payload_a[0].push_back(a_length - cut);
@@ -532,12 +537,7 @@ module doc_2_probe;
     send_frame(flow, first_length, cycle);
     wait_cycles(20);
     wait_quiet();
-    if (cut > 0) begin
-      send_grant(0, flow, 8 + cut, timebase[23:0] + 24'd3);
-      segment_payload_a[0].push_back(-2);
-      wait_cycles(60);
-      wait_quiet();
-    end
+    claim_cut(flow, cut);
     due = timebase + 32'd8;
     send_grant(0, flow, 8 + room, due[23:0]);
     segment_payload_a[0].push_back(-1);
