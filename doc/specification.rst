@@ -904,8 +904,11 @@ input. The early branch of the ten slow macros and the ``cfg_clk`` balance
 are set last, on this tree.
 
 The tree stage estimates clock wires on Metal4 and Metal5, and the
-global-route stage holds every clock net to those two layers, apart from
-the via stacks at its pins. The estimate still takes a straight line where the
+global-route stage holds the clock nets above the leaf buffers to those two
+layers, apart from the via stacks at their pins. The router applies this
+layer range only to clock nets that drive no register or macro, so the leaf
+nets route on Metal2 to Metal5 like signal nets, mostly on Metal2 and Metal3.
+The estimate still takes a straight line where the
 route goes round a macro, so per tap the routed arrivals differ from the
 estimate, while the registers of one compact tap stay within a few
 picoseconds of each other. The ECO on the

@@ -879,3 +879,25 @@ fast_1p32V_m40C. A dash means the stage did not produce the figure.
      - \-
      - decided f665bab: 700 hold misses fell to 196, 815 setup misses to 700
      - layout_14.rst
+   * - probe-15 gate
+     - 748bcf0 flow, B-14h's stopped database and A-14g's tree stage
+     - setup round on the stopped database; global route of the tree stage without repair
+     - -0.418 before, +0.012 after the round's legalisation and incremental route
+     - \-
+     - -5.17 before, 0.00 after
+     - +0.030 before and after
+     - not read (the tree stage's global route: 534 signal nets over 300 um longer than their half perimeter)
+     - \-
+     - decided 1af2de0: 10 buffers, 4 resized cells, 5 pin swaps; the claim pick net ran 3,622 um of guides for 882 um
+     - layout_15.rst
+   * - doc-2
+     - 1af2de0 (RTL), runs/doc_2_probe.sv
+     - probe bench, burst port pauses
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - decided f3a43fa's corrections to the Interface and the specification
+     - doc_2.rst

@@ -230,7 +230,9 @@ on their global-route parasitics:
      - -26.19
      - 196
 
-Every clock net's guides now lie on Metal4 and Metal5 apart from the via stacks at its pins.
+The clock nets above the leaf buffers now lie on Metal4 and Metal5 apart from the via stacks
+at their pins. The leaf nets do not: the router applies the clock layer range only to clock
+nets that drive no register or macro, which layout 15 found (``runs/layout_15.rst``).
 ``clk_split_0_1_0_0_net`` still runs 2,146 um for its box of 737 um, round the banks, and
 491 clock nets run over twice their box and over 300 um (401 before), but on layers of a
 quarter of the resistance. Bank 2's ``read_data[45]`` scan input, the worst hold endpoint

@@ -45,7 +45,9 @@ global route:
 - ``repair_timing -setup -setup_margin 0`` with every move: 24 violating endpoints, 10
   buffers, 4 resized cells, 5 pin swaps in 12 s; setup +0.011 ns after the repair and
   +0.012 ns after the incremental route; hold unchanged at +0.030 ns; TNS 0.
-- ``repair_design`` again with the stage's margins: recorded below.
+- ``repair_design`` again with the stage's margins: stopped by hand after about four
+  minutes, a third of the way through the nets (50 buffers by then), to free the cores for
+  the runs below; not read further.
 
 The change
 ----------
@@ -54,7 +56,91 @@ The route gate now runs a setup round at zero margin with every move before its 
 round (``flow/route_gate.tcl``); the cells of either round are legalised, their nets routed
 globally and antennas repaired on the new route. The gate's floor is unchanged.
 
+Clock nets on the lower layers
+------------------------------
+
+Layout 14 held the clock nets to Metal4 and Metal5 in global routing (f665bab) and recorded
+that every clock net's guides then lay on those layers. Counting each clock net's guide
+runs over three GCells by layer, on the same global route of A-14g's tree stage (before
+repair) and on the routed database of B-15m below, shows that this holds only above the
+leaf buffers. The router applies the clock layer range to clock nets that drive no register
+or macro, and routes the leaf nets like signal nets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock nets
+     - Nets
+     - Metal2 (um)
+     - Metal3 (um)
+     - Metal4 (um)
+     - Metal5 (um)
+   * - leaf, global route
+     - 2,682
+     - 48,686
+     - 80,827
+     - 5,176
+     - 3,369
+   * - above the leaves, global route
+     - 1,180
+     - 0
+     - 0
+     - 80,193
+     - 121,586
+   * - leaf, B-15m routed
+     - 2,682
+     - 48,016
+     - 81,000
+     - 5,695
+     - 3,477
+   * - above the leaves, B-15m routed
+     - 1,180
+     - 144
+     - 2,167
+     - 80,222
+     - 119,354
+
+The longest leaf runs belong to leaves whose registers lie on both sides of a bank. The
+leaf ``clknet_3_1__leaf_clk_split_0_0_0_0_0_1_0_net`` has 885 um of Metal2 and Metal3
+guides: from its registers under bank 3 it runs west to the die's edge, up Metal2 at
+x = 7 to 14 um past the bank, and back east to its registers in the channel above. The
+bisection of ``flow/clock_tree.tcl`` cuts at the median whatever macro lies between; how
+the tree builder then clusters a tap's registers into leaves was not read. The comments in
+``flow/clock_tree.tcl`` and ``flow/route_prepare.tcl`` still speak of every clock net. They
+stay as they are until those stages change for another reason, because a changed comment
+changes the stages' hashes and A-15a was built from them. The specification's Clock tree
+section now says it as found here.
+
 Runs
 ----
 
-A-15a and B-15m are recorded below as they end.
+A-15a: ``make eco`` on 1af2de0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A-15a ran in a copy of the build folder of f665bab's stopped run, whose tree stage is
+A-14g's. The tree stage ran again, because a comment in ``flow/clock_tree.tcl`` had changed
+its hash, and wrote a database byte for byte equal to A-14g's (same MD5, 168 gate copies,
+setup +0.01 ns and hold +0.03 ns). The global-route stage then followed B-14h exactly:
+``repair_design`` 1,063 buffers on 773 nets, setup repair to -0.246 ns over 928 endpoints,
+hold repair of 573 endpoints with 185 buffers. The gate's new setup round found 23
+endpoints and read::
+
+   [INFO RSZ-0040] Inserted 8 buffers.
+   [INFO RSZ-0051] Resized 4 instances: 4 up, 0 up match, 0 down, 0 VT
+   [INFO GRT-0015] Inserted 1 diodes.
+   route gate: setup 0.019 ns after the setup round
+   route gate: hold -0.150 ns after the stage's repair and the setup round, worst path:
+   [ERROR EST-0104] inconsistent parasitics state
+
+The hold round's ``repair_timing`` stopped on the parasitics state after 2 h 9 min, and no
+database was written. The setup round's reroute had repaired one antenna with a diode and
+estimated the parasitics again, yet the estimator still held invalid nets when the next
+repair began. In B-14h the stage's own antenna repair came before the gate's hold repair
+without harm, so the cause inside the tool was not found. 6d6447f repairs antennas once,
+after the last ``repair_timing``, as the gate did before this round, so that no repair
+follows an antenna repair. The changed gate was run on B-14h's stopped database with its
+hold round forced on (a hold margin of 0.1 ns): the setup round read +0.012 ns and the hold
+repair ran without the error for over 600 rounds before it was stopped by hand. That
+database had no antenna to repair, so the probe does not show the error's cause either.
+
+A-15b and B-15m are recorded below as they end.
