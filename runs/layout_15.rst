@@ -143,4 +143,71 @@ hold round forced on (a hold margin of 0.1 ns): the setup round read +0.012 ns a
 repair ran without the error for over 600 rounds before it was stopped by hand. That
 database had no antenna to repair, so the probe does not show the error's cause either.
 
-A-15b and B-15m are recorded below as they end.
+B-15m: B-14h's stopped database taken through the later stages
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+As a measurement outside the flow's rule, B-14h's stopped database (gate at -0.418 ns,
+without the setup round) was copied in its trial build folder as the global-route stage's
+result, with the tree stage's SDC, and ``make eco`` went on from there in a clone of
+748bcf0, 8 threads. It shows what the stages after the gate make of the detour.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS, slow (ns)
+     - TNS (ns)
+     - Setup misses
+     - Hold WNS, fast (ns)
+     - Pins over slew, capacitance
+   * - route gate (global-route parasitics)
+     - -0.418
+     - -5.17
+     - 24
+     - +0.030
+     - \-
+   * - detailed route, extracted
+     - -0.540
+     - -6.56
+     - 26
+     - -0.172
+     - 15, 7
+   * - clock stage (4 copies), extracted
+     - -0.607
+     - -8.01
+     - 28
+     - -0.185
+     - 15, 7
+   * - ECO, extracted
+     - -0.445
+     - -5.18
+     - 32
+     - +0.020
+     - 0, 0
+   * - fix stage, extracted
+     - -0.445
+     - -5.18
+     - 32
+     - +0.020
+     - 0, 0
+
+Detailed routing came to no violation and the antenna rounds left none. The ECO read
++0.073 ns of setup after its repair, with new nets unextracted, and -0.445 ns once routed and
+extracted. Its worst path is still the claim pick through ``net32175``: ``place32192`` and
+``place32191``, both ``sg13g2_buf_16``, with 1.063 ns from the first's output to the
+second's, and no cell of the data path was changed. The ECO repairs by sizing and pin swaps
+only, so it cannot take a detour out. Its clock step moved
+``clkbuf_4_4__f_clk_split_1_1_0_1_0_0_0_net``, a leaf buffer of the branch that launches
+``wait_valid``, 78 um towards five slow clock pins, and a moved cell's nets are timed
+without wire in that session; whether this accounts for the 0.52 ns between the ECO's
+estimate and its extraction was not read.
+
+``scripts/check_clocks.tcl`` on the fix stage's database and SPEF: clk skew 1.694 ns and
+insertion 3.754 ns (limits 0.6 and 3.0 ns), ``cfg_clk`` skew 0.648 ns (0.6 ns), banks 3, 4
+and 6 at -1.009, -1.068 and -1.003 ns against the early-branch window of -1.0 to -0.6 ns;
+the other macros and the ``cfg_clk`` balance (-0.088 ns) pass. Six targets missed.
+
+B-15m is not a layout of the flow: it skipped the gate, and no sign-off run was made on it,
+since its setup misses by 0.445 ns.
+
+A-15b is recorded below as it ends.
