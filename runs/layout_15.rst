@@ -36,8 +36,8 @@ perimeter. The same route with ``-critical_nets_percentage 10`` gave an identica
 (same slack, same detours), so that option was not taken.
 
 The stage's setup repair makes no buffering moves (``flow/route_repair.tcl``), so such a
-detour stays as wire delay; its ``repair_design`` had sized the driver up but added no
-repeater on this net.
+detour stays as wire delay. The stage's repairs had sized the driver up from
+``sg13g2_buf_2`` to ``sg13g2_buf_16`` but added no repeater on this net.
 
 Two probes on the stopped database, each followed by legalisation and an incremental
 global route:
@@ -53,8 +53,9 @@ The change
 ----------
 
 The route gate now runs a setup round at zero margin with every move before its hold
-round (``flow/route_gate.tcl``); the cells of either round are legalised, their nets routed
-globally and antennas repaired on the new route. The gate's floor is unchanged.
+round (``flow/route_gate.tcl``, 1af2de0). The cells of either round are legalised and their
+nets routed globally, and antennas are repaired once after both rounds (6d6447f, after
+A-15a below). The gate's floor is unchanged.
 
 Clock nets on the lower layers
 ------------------------------
