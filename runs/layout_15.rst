@@ -106,7 +106,11 @@ leaf ``clknet_3_1__leaf_clk_split_0_0_0_0_0_1_0_net`` has 885 um of Metal2 and M
 guides: from its registers under bank 3 it runs west to the die's edge, up Metal2 at
 x = 7 to 14 um past the bank, and back east to its registers in the channel above. The
 bisection of ``flow/clock_tree.tcl`` cuts at the median whatever macro lies between; how
-the tree builder then clusters a tap's registers into leaves was not read. The comments in
+the tree builder then clusters a tap's registers into leaves was not read. Such leaves are
+few: on A-14g's tree stage, 40 of 2,668 leaf nets have a pin box that overlaps an SRAM,
+with 163 registers in all. The widest are two leaves of 2 registers each that span 480 um
+across bank 1, and most of the 40 lie across the flow table or the link RAM, so the bulk
+of the Metal2 and Metal3 leaf wire above is ordinary short routing. The comments in
 ``flow/clock_tree.tcl`` and ``flow/route_prepare.tcl`` still speak of every clock net. They
 stay as they are until those stages change for another reason, because a changed comment
 changes the stages' hashes and A-15a was built from them. The specification's Clock tree
