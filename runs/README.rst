@@ -901,3 +901,25 @@ fast_1p32V_m40C. A dash means the stage did not produce the figure.
      - \-
      - decided f3a43fa's corrections to the Interface and the specification
      - doc_2.rst
+   * - A-15a
+     - 1af2de0, make eco; tree stage equal to A-14g's
+     - stopped in the route gate's hold round (EST-0104), no database
+     - +0.019 after the gate's setup round
+     - \-
+     - \-
+     - -0.150 before the gate's hold round
+     - 0
+     - \-
+     - setup round: 23 endpoints, 8 buffers, 4 resized cells, 1 diode; stage 2 h 9 min
+     - layout_15.rst
+   * - B-15m
+     - 748bcf0 flow, B-14h's stopped database as the global-route stage's result (outside the flow's rule)
+     - detailed route, clock stage, ECO, fix stage and extraction; no sign-off run
+     - -0.445 (fix stage extraction; detailed route -0.540, clock stage -0.607)
+     - \-
+     - -5.18 (32 endpoints)
+     - +0.020 at fast
+     - 0 (B-14h's stage)
+     - 0 router violations, 0 antenna violations
+     - worst still the claim pick's detoured net; clk skew 1.694 ns, insertion 3.754 ns
+     - layout_15.rst
