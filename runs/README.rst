@@ -923,3 +923,14 @@ fast_1p32V_m40C. A dash means the stage did not produce the figure.
      - 0 router violations, 0 antenna violations
      - worst still the claim pick's detoured net; clk skew 1.694 ns, insertion 3.754 ns
      - layout_15.rst
+   * - A-15b
+     - 6d6447f, make eco; A-15a's tree stage
+     - passed the route gate; detailed routing started, not finished in the session
+     - +0.019 at the route gate
+     - \-
+     - 0.00 at the route gate
+     - +0.030 at the route gate
+     - 0
+     - \-
+     - first global-route stage of the head's RTL to pass the gate; clk skew 1.960 ns there
+     - layout_15.rst

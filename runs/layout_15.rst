@@ -215,4 +215,24 @@ the other macros and the ``cfg_clk`` balance (-0.088 ns) pass. Six targets misse
 B-15m is not a layout of the flow: it skipped the gate, and no sign-off run was made on it,
 since its setup misses by 0.445 ns.
 
-A-15b is recorded below as it ends.
+A-15b: ``make eco`` on 6d6447f
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A-15b ran in A-15a's build folder, whose tree stage it kept, and its global-route stage
+repeated A-15a's to the gate (1,063 buffers in ``repair_design``, 928 setup endpoints
+repaired to -0.246 ns, 573 hold endpoints with 185 buffers, 8 buffers in the setup round).
+The stage took 1 h 59 min. The gate read::
+
+   route gate: setup 0.019 ns after the setup round
+   route gate: hold -0.150 ns after the stage's repair and the setup round, worst path:
+   [INFO RSZ-0032] Inserted 19 hold buffers.
+   [INFO GRT-0015] Inserted 1 diodes.
+   route gate: clk registers 11577, mean 2.781 ns, earliest 2.273 ns, latest 4.233 ns, skew 1.960 ns
+   route gate: cfg_clk registers 193, mean 2.550 ns, earliest 2.272 ns, latest 2.966 ns, skew 0.693 ns
+   route gate: setup 0.019 ns, hold 0.030 ns, setup floor -0.350 ns
+
+It is the first global-route stage of the head's RTL to pass the gate, and detailed routing
+began at once. Detailed routing was still running when this round landed, so there is no
+routed database, extraction, ECO or sign-off run of A-15b yet; its build folder holds the
+stage's database. Its inputs are those of 6d6447f and the commits after it, which
+change no stage file.

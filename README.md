@@ -31,14 +31,14 @@ its run; where a row gives two layouts, fix-1's figure comes first.
 The head of main carries three RTL changes after Release 1.0: the flow manager's
 continuation mend (`runs/rtl_3.rst`), the link RAM gate's enable from registers (8066954,
 `runs/layout_13.rst`) and the builder's release terms formed side by side (47401c0,
-`runs/layout_14.rst`). It has **no layout**: no `make eco` with the mend has passed the
-global-route gate. The closest is B-14h, the global-route stage of the head's flow on the
-tree stage of A-14g (30da8e5), which met setup and hold at the tree stage (+0.015 and
-+0.031 ns): it stopped at the gate at -0.418 ns against a floor of -0.350 ns, with hold
-met (`runs/layout_14.rst`). Its bench, coverage and mutant figures, from
-the function sign-off inside the CI dry run of 30da8e5 (seven of seven landing checks
-passed), are given in the rows below; every layout figure is fix-1's, on the RTL before
-these changes.
+`runs/layout_14.rst`). It has **no routed layout** yet. A-15b, `make eco` on 6d6447f,
+passed the global-route gate at +0.019 ns setup and +0.030 ns hold, after the gate's new
+setup round, and was in detailed routing when this round landed (`runs/layout_15.rst`).
+B-15m, the earlier gate's stopped database taken on through the later stages as a
+measurement outside the flow's rule, ended at -0.445 ns. Its bench, coverage and mutant
+figures, from the function sign-off inside the CI dry run of 30da8e5 (seven of seven
+landing checks passed; the CI dry run of b312ccc passed seven of seven as well), are given
+in the rows below; every layout figure is fix-1's, on the RTL before these changes.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -69,11 +69,12 @@ these changes.
 ## Work towards Release 1.1
 
 Release 1.1 is to close the clock targets on the routed, extracted layout. The head of
-main is not signed off and has no layout (see Targets). Its flow is tree A (the builders' clock gates copied at the taps),
+main is not signed off and has no routed layout (see Targets). Its flow is tree A (the builders' clock gates copied at the taps),
 a tree stage whose setup repair makes no buffering moves (e1fa909, after a chain of rebuffer
 cells on the mend's layout, `runs/layout_12.rst`), a route stage that reads the SDC again
 before its repair and whose `repair_design` buffers every net over 60% of the slew limit
-(4e023fb, `runs/layout_13.rst`), and a clock
+(4e023fb, `runs/layout_13.rst`) and whose gate runs a last setup round with buffering
+moves (1af2de0, `runs/layout_15.rst`), and a clock
 stage on the routed database before the timing ECO (`flow/eco_clock.tcl`): the copies for
 clock buffers over the fanout limit of 8 are made there and routed and extracted, so that
 the ECO's repairs read routed clock arrivals. Records: `runs/clock_1.rst` (trees A, B and
@@ -137,7 +138,52 @@ Release 1.0 is commit 0258bd0 and the layout fix-1 that the flow builds from it.
 
 ## What is closed and what is open
 
-Closed in this round (commits 47401c0 to the head; figures from `runs/layout_14.rst`, `make
+Closed in this round (commits 1af2de0 to the head; figures from `runs/layout_15.rst` and
+`runs/doc_2.rst`):
+- B-14h's gate stopped on eleven `u_flow_mgr.read_op` bits behind one net that global
+  routing had sent round the east end of the link RAM (3,622 um of guides for a half
+  perimeter of 882 um, 0.74 ns of wire), which the stage's sizing-only repair cannot mend.
+  The route gate now runs a setup round at zero margin with buffering moves before its
+  hold round (1af2de0) and repairs antennas once, after the last repair (6d6447f). On
+  B-14h's stopped database the round reached +0.012 ns with 10 buffers, hold unchanged;
+- B-15m, B-14h's stopped database taken on through detailed routing, the clock stage, the
+  ECO and the fix stage as a measurement outside the flow's rule, shows that the later
+  stages do not recover such a detour: -0.445 ns after the ECO, on the same net;
+- the global-route stage holds only the clock nets above the leaf buffers to Metal4 and
+  Metal5, since the router applies the clock layer range to clock nets that drive no
+  register; the leaf nets route like signal nets, mostly on Metal2 and Metal3
+  (specification, Clock tree);
+- Interface, Requests that meet, now gives the pauses that a shared bank, a held link RAM
+  read and port A's order add at the burst ports, and the specification gives 28 to 29
+  cycles, not 22, at a continuation boundary after a first claim of under 8 bytes
+  (`runs/doc_2.rst`, probe bench `runs/doc_2_probe.sv`).
+
+Open from this round:
+- a layout with the mend: A-15b, `make eco` on 6d6447f on A-14g's tree stage, is the
+  first global-route stage of the head's RTL to pass the gate (setup +0.019 ns, hold
+  +0.030 ns, clk skew 1.960 ns there). Its detailed routing was still running when this
+  round landed, so no routed database, extraction, ECO, fix stage, sign-off run, hand-off
+  view or layout picture with the mend exists, and the hand-off SDC rule has run only on
+  made-up ports tables;
+- A-15a, the first run with the setup round, read +0.019 ns after the round and then
+  stopped in the gate's hold round with EST-0104 (inconsistent parasitics state) after
+  2 h 9 min, without a database; 6d6447f avoids the order that failed, but the cause inside
+  the tool was not found;
+- 40 of 2,668 leaf clock nets (163 registers) have a pin box over an SRAM; one of them
+  runs 885 um round bank 3 on Metal2 and Metal3. The tap bisection does not see the
+  macros;
+- the comments in `flow/clock_tree.tcl` and `flow/route_prepare.tcl` still say that every
+  clock net is held to Metal4 and Metal5. They stay until those stages change for another
+  reason, because a changed comment changes a stage's hash and A-15b was built from them;
+- B-15m's ECO read +0.073 ns after its repair and came out at -0.445 ns once routed and
+  extracted; the gap was not read;
+- the Interface gives no figure for the pause before the first payload word when the first
+  claim brings under 8 bytes and a continuation brings the rest (28 to 29 cycles in
+  `runs/doc_2.rst`);
+- the flow's multicycle on `scan_en` and `test_mode` still rests on the integration notes'
+  rule for the chip, which no testbench assertion of this block checks.
+
+Closed in the round of layout 14 (commits 47401c0 to 748bcf0; figures from `runs/layout_14.rst`, `make
 sim` at 47401c0 and the CI dry run of 30da8e5):
 - builder 0's release arithmetic, A-13b's worst path at the route gate (-0.563 ns): the
   release time, room and oversize test are formed for both slot entries and picked by the
@@ -160,21 +206,17 @@ sim` at 47401c0 and the CI dry run of 30da8e5):
   to Metal4 and Metal5 in global routing (f665bab); on A-14g's placement, before repair,
   hold misses fell from 700 to 196 and setup TNS from -405 to -308 ns.
 
-Open from this round:
-- a layout with the mend: no `make eco` on the head has passed the global-route gate. With
+Open from that round:
+- a layout with the mend: no `make eco` on the head had passed the global-route gate. With
   the clock nets held to Metal4 and Metal5, B-14h (the head's global-route stage on A-14g's
   tree stage, which `make eco` on f665bab reproduced) stopped at the gate at -0.418 ns
   against the floor of -0.350 ns, hold met (+0.030 ns), clk skew 1.960 ns. Its worst path
   is the claim pick, `u_flow_mgr.wait_valid` to `u_flow_mgr.read_op[24]`, launched 1.07 ns
   after its capture; 864 clk registers arrive after 3.3 ns, the latest bank 2's read
   registers (4.23 ns), whose leaf nets run round the banks. The stage took about two hours
-  (`repair_design` 45 minutes, setup and hold repair 67 minutes). Its stopped database,
-routed as a measurement outside the flow's rule, came out of detailed routing clean in
-four rounds. No extraction, ECO, fix stage,
-  hand-off view or sign-off run has a layout with the mend, and the hand-off SDC rule has
-  run only on made-up ports tables;
-- the flow's multicycle on `scan_en` and `test_mode` rests on the integration notes' rule
-  for the chip, which no testbench assertion of this block checks.
+  (`repair_design` 45 minutes, setup and hold repair 67 minutes). This round took it on
+  as B-15m (above);
+- the flow's multicycle on `scan_en` and `test_mode` (still open, above).
 
 Closed in the round of the link RAM gate (commits 8066954 to f487803; figures from `make sim` at 8066954, the
 function sign-off in the CI dry run of 072f98b and `runs/layout_13.rst`):
@@ -320,8 +362,8 @@ Changes after the freeze, each for a report (`runs/rtl_2.rst`, `runs/rtl_3.rst`)
 | a5fd003 | design review G1 and G2: release gap of 16 cycles against 12; slot registers placed in the north | two-entry grant slot, a register at each end of the dispatch report, release registers held in the builders' bands | 52,853 logic cells, 11,756 registers (with 2f8dc3b) |
 | 2f8dc3b | route-6's worst extracted path: the pair write enable compared at the far end of the die | the ingress registers the pair write strobe | 4 registers more |
 | 843d6ff | a continuation waited 2,402 cycles behind 600 later first claims of its flow (`runs/rtl_3.rst`) | continuations of a superseded segment refused outside the pipeline; the others round robin, and ahead of first claims once three have passed them | see the layout below |
-| 8066954 | the link RAM's clock gate, on the early macro branch, was the worst endpoint at the global-route gate on the mend's netlist (-1.229 ns, `runs/layout_13.rst`) | the gate's enable from registers, covering every request | no layout yet |
-| 47401c0 | A-13b's worst path at the global-route gate ran through two 24-bit subtracts in series in builder 0's release (-0.563 ns, `runs/layout_14.rst`) | release time, room and oversize test formed for both slot entries and picked by the promote; proved equal to 4c9315e's builder by `runs/layout_14_equiv.sh` | no layout yet |
+| 8066954 | the link RAM's clock gate, on the early macro branch, was the worst endpoint at the global-route gate on the mend's netlist (-1.229 ns, `runs/layout_13.rst`) | the gate's enable from registers, covering every request | no routed layout yet |
+| 47401c0 | A-13b's worst path at the global-route gate ran through two 24-bit subtracts in series in builder 0's release (-0.563 ns, `runs/layout_14.rst`) | release time, room and oversize test formed for both slot entries and picked by the promote; proved equal to 4c9315e's builder by `runs/layout_14_equiv.sh` | no routed layout yet |
 
 ## Use
 
