@@ -26,8 +26,11 @@ global_route -start_incremental
 # repair_design and the buffering moves of repair_timing time their new nets without wire (EST-0027). On route-6
 # such buffers then drove long routed nets (fanout42665, an sg13g2_buf_1, at 0.44 pF), and the round came out 1.4 ns
 # short of its own estimate. A resized cell keeps its net's extracted wire, so setup, capacitance and slew are
-# repaired by sizing and pin swaps alone, which route-6's third round timed to 10 ps. Only the hold buffers and the
-# electrical repair's few buffers are new.
+# repaired by sizing alone. Only the hold buffers and the electrical repair's few buffers are new.
+# Pins are not swapped. On B-15m's clock stage the repair's 9 resized cells and 19 pin swaps read the claim pick path
+# at +0.073 ns, and once routed and extracted it came out at -0.445 ns through the same cells; the swapped gate
+# _120619_ read 0.243 ns in the session and 0.439 ns extracted. A driver resized in a probe kept its extracted wire,
+# so the pin swaps carry most of the gap; the launch clock came 0.088 ns later (runs/layout_15.rst).
 # The clock tree comes within the fanout limit from the clock stage (flow/eco_clock.tcl), routed and
 # extracted. Eco-3 split and buffered clock nets here, and its new clock wires, timed without wire, moved clock
 # arrivals by up to 0.8 ns once routed (runs/eco_3.rst), so clock cells are only resized or moved here: drivers of
@@ -37,7 +40,8 @@ source flow/netlist_edit.tcl
 source flow/pin_groups.tcl
 source flow/eco_electrical.tcl
 source flow/eco_port_skew.tcl
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+  -skip_pin_swap
 
 # Hold
 # Route-6's third round read at least +0.05 ns of hold on a bank input that missed by 0.054 ns once routed, since the
