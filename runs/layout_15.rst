@@ -204,8 +204,8 @@ second's, and no cell of the data path was changed. The ECO repairs by sizing an
 only, so it cannot take a detour out. Its clock step moved
 ``clkbuf_4_4__f_clk_split_1_1_0_1_0_0_0_net``, a leaf buffer of the branch that launches
 ``wait_valid``, 78 um towards five slow clock pins, and a moved cell's nets are timed
-without wire in that session; whether this accounts for the 0.52 ns between the ECO's
-estimate and its extraction was not read.
+without wire in that session. The gap between the ECO's estimate and its extraction is
+read in the next section.
 
 ``scripts/check_clocks.tcl`` on the fix stage's database and SPEF: clk skew 1.694 ns and
 insertion 3.754 ns (limits 0.6 and 3.0 ns), ``cfg_clk`` skew 0.648 ns (0.6 ns), banks 3, 4
@@ -214,6 +214,36 @@ the other macros and the ``cfg_clk`` balance (-0.088 ns) pass. Six targets misse
 
 B-15m is not a layout of the flow: it skipped the gate, and no sign-off run was made on it,
 since its setup misses by 0.445 ns.
+
+B-15m's ECO gap
+~~~~~~~~~~~~~~~
+
+Three probes on B-15m's clock stage (``clock/6_final.odb`` with its own extraction, slow
+corner), each in a session of its own at 4 threads:
+
+- The claim pick path, ``u_flow_mgr.wait_valid`` to ``u_flow_mgr.read_op[24]``, reads
+  -0.497 ns as loaded (``runs/layout_15_resize_probe.tcl``). The same path on the ECO's
+  extraction reads -0.445 ns, through the same cells and nets.
+- Resizing ``place32192`` (the driver of ``net32175``) to ``sg13g2_buf_8`` and back left
+  the path at -0.497 ns, with 1.139 ns from its output to ``place32191``'s: a resized cell
+  keeps its net's extracted wire in such a session.
+- The ECO's setup repair alone (sizing and pin swaps, ``runs/layout_15_swap_probe.tcl``)
+  took the worst slack from -0.607 ns to +0.011 ns with 10 resized cells and 18 pin swaps.
+  Most of the step came from pin swaps: at iteration 10, -0.160 ns with 1 resized cell and
+  8 swaps. The path after the repair reads ``_120619_`` (``sg13g2_nand2_2``, driven by
+  ``wait_valid`` over 0.26 pF) at 0.243 ns, against 0.413 ns before. The number of drivers
+  without parasitics stayed at 976 (unconnected outputs and the tree's dummy loads).
+
+B-15m's ECO database has the swaps: ``wait_valid`` moved from pin A to pin B of
+``_120619_``, and ``_120621_``, ``_121242_``, ``_121356_``, ``_121373_``, ``_121375_`` and
+``_130225_`` have their inputs swapped too. Once routed and extracted, ``_120619_`` reads
+0.439 ns. So a swap is timed on the extraction made before it, and the gain that it reads
+does not come out once routed. That each net's extracted network still ends on the pin that
+it left would explain it; the tool's code was not read. The
+launch clock of ``wait_valid`` came 0.088 ns later after the ECO moved its leaf buffer.
+The ECO's setup repair now resizes only (``-skip_pin_swap`` in ``flow/eco.tcl``, b5f9c5c),
+so that its estimate stands on the extracted wires. That cannot mend a detour either; it
+stops the ECO from reading a path as met that is not.
 
 A-15b: ``make eco`` on 6d6447f
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
