@@ -218,12 +218,13 @@ since its setup misses by 0.445 ns.
 B-15m's ECO gap
 ~~~~~~~~~~~~~~~
 
-Three probes on B-15m's clock stage (``clock/6_final.odb`` with its own extraction, slow
+Two probes on B-15m's clock stage (``clock/6_final.odb`` with its own extraction, slow
 corner), each in a session of its own at 4 threads:
 
 - The claim pick path, ``u_flow_mgr.wait_valid`` to ``u_flow_mgr.read_op[24]``, reads
-  -0.497 ns as loaded (``runs/layout_15_resize_probe.tcl``). The same path on the ECO's
-  extraction reads -0.445 ns, through the same cells and nets.
+  -0.497 ns as loaded (``runs/layout_15_resize_probe.tcl``). The ECO stage's own timing
+  report reads the same path at -0.445 ns on its extraction, through the same cells and
+  nets.
 - Resizing ``place32192`` (the driver of ``net32175``) to ``sg13g2_buf_8`` and back left
   the path at -0.497 ns, with 1.139 ns from its output to ``place32191``'s: a resized cell
   keeps its net's extracted wire in such a session.
