@@ -1,4 +1,4 @@
-# Last electrical misses mended on the routed ECO database
+# Last electrical and timing misses mended on the routed ECO database
 #
 # The ECO reroutes the nets that it touched, and detailed routing then lays some nets near them again: eco-11 ended
 # with u_xbar.u_bank0.read_data[32], an sg13g2_sdfrbpq_1 whose cell, pins and net the ECO left as they were, at
@@ -51,10 +51,24 @@ dict for {name master} $resized { puts "fix: sized up $name to $master" }
 dict for {name reason} $left { puts "fix: left $name: $reason" }
 puts "fix: [dict size $over] pins over a limit, [dict size $resized] cells sized up, [dict size $left] left"
 
-if {[dict size $resized] > 0} {
-  source flow/fastroute.tcl
-  remove_fillers
-  global_route -start_incremental
+# Setup and hold
+# The ECO repairs on the extraction made before its own route and moves, and A-15b's ECO read -0.004 ns of setup
+# before routing and -0.166 ns once routed and extracted, with one hold miss at fast (-0.025 ns). This stage repairs
+# both once more on the ECO's own extraction, setup by sizing alone and hold with a smaller margin than the ECO's.
+source flow/fastroute.tcl
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+  -skip_pin_swap
+repair_timing -hold -hold_margin 0.05
+set changed 0
+foreach inst [$block getInsts] {
+  if {![usmac_eco_unchanged $inst $before]} { incr changed }
+}
+puts [format "fix: setup %.3f ns at slow, hold %.3f ns after the repair; %d cells new or changed" \
+        [sta::worst_slack -max -corner slow] [sta::worst_slack -min] $changed]
+
+if {$changed > 0} {
   usmac_eco_legalise $block $before
   check_placement -verbose
 
@@ -68,6 +82,9 @@ if {[dict size $resized] > 0} {
   }
 
   usmac_eco_route [usmac_eco_touched_nets $block $before $pins_before] 7_fix fix
+} else {
+  filler_placement $::env(FILL_CELLS)
+  global_connect
 }
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
