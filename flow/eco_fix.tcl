@@ -56,12 +56,15 @@ puts "fix: [dict size $over] pins over a limit, [dict size $resized] cells sized
 # before routing and -0.166 ns once routed and extracted, with one hold miss at fast (-0.025 ns). Sizing alone then
 # found no move on the ECO's own extraction: the claim pick's worst stages are cells at their largest size driving
 # eight loads (_130229_, sg13g2_nand2_2, 0.67 ns). Only a split of such a load speeds them up, so this round may
-# buffer and clone. A new net is timed without wire here, so the round repairs to a margin of 0.1 ns, for the wire
-# that its new nets get once routed. Pins are not swapped, as in the ECO.
+# clone a gate onto part of its loads. Buffering is left out: the resizer builds a buffer tree from the nets' global
+# routes, and on A-15b's ECO database it stopped with RSZ-0074 (a global route that reached one of two pins). A
+# clone's net is timed without wire here,
+# so the round repairs to a margin of 0.1 ns, for the wire that it gets once routed. Pins are not swapped, as in the
+# ECO.
 source flow/fastroute.tcl
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -skip_pin_swap -verbose
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_pin_swap -verbose
 repair_timing -hold -hold_margin 0.05
 set changed 0
 foreach inst [$block getInsts] {
