@@ -924,13 +924,13 @@ fast_1p32V_m40C. A dash means the stage did not produce the figure.
      - worst still the claim pick's detoured net; clk skew 1.694 ns, insertion 3.754 ns
      - layout_15.rst
    * - A-15b
-     - 6d6447f, make eco; A-15a's tree stage
-     - passed the route gate; detailed routing started, not finished in the session
-     - +0.019 at the route gate
-     - \-
-     - 0.00 at the route gate
-     - +0.030 at the route gate
+     - 6d6447f to the route gate, 45d0a60 to the clock stage, 94b02fd for the ECO and the fix stage (make eco); A-15a's tree stage
+     - fix stage, extracted
+     - -0.188 (fix stage; ECO -0.166, clock stage -0.120, detailed route -0.056, route gate +0.019)
+     - @SO12_WNS@
+     - -1.11 (8 endpoints)
+     - +0.073 at fast (ECO -0.025)
      - 0
-     - \-
-     - first global-route stage of the head's RTL to pass the gate; clk skew 1.960 ns there
+     - 0 router violations, 0 antenna violations
+     - claim pick launched 0.10 ns later after the ECO moved two leaf buffers of its branch; no setup move left to sizing, buffering stopped with RSZ-0074
      - layout_15.rst

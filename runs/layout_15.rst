@@ -262,8 +262,71 @@ The stage took 1 h 59 min. The gate read::
    route gate: cfg_clk registers 193, mean 2.550 ns, earliest 2.272 ns, latest 2.966 ns, skew 0.693 ns
    route gate: setup 0.019 ns, hold 0.030 ns, setup floor -0.350 ns
 
-It is the first global-route stage of the head's RTL to pass the gate, and detailed routing
-began at once. Detailed routing was still running when this round landed, so there is no
-routed database, extraction, ECO or sign-off run of A-15b yet; its build folder holds the
-stage's database. Its inputs are those of 6d6447f and the commits after it, which
-change no stage file.
+It is the first global-route stage of the head's RTL to pass the gate. Its detailed routing
+was stopped at the end of the last round and started again from the stage's database in
+this one (``make eco`` in the same build folder, at 45d0a60, whose stage hashes are
+6d6447f's). The later stages ran as follows, each figure from the stage's own extraction
+(``6_final_timing.txt``, slow setup and fast hold):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup (ns)
+     - Hold (ns)
+     - Notes
+   * - detailed route, final
+     - -0.056 (5 endpoints)
+     - -0.174 (83)
+     - 1 h 10 min with the antenna rounds; 0 router and 0 antenna violations
+   * - clock stage
+     - -0.120 (11)
+     - -0.205 (63)
+     - 4 clock buffer copies, 12 nets routed again
+   * - ECO (b5f9c5c's sizing alone)
+     - -0.166 (9)
+     - -0.025 (1)
+     - read -0.004 ns before its route; 6 resized, 541 hold buffers, 1,138 nets routed again
+   * - fix stage (94b02fd)
+     - -0.188 (8)
+     - +0.073
+     - no setup move found; 5 hold buffers; no pin over a limit
+
+The worst path after the ECO and after the fix stage is the claim pick,
+``u_flow_mgr.wait_valid`` to ``u_flow_mgr.read_op[27]``. The clock stage launched it at
+3.428 ns on ``clkbuf_4_3__f_clk_split_1_1_0_1_0_0_0_net``; after the ECO it leaves at
+3.530 ns, and the capture stays at 2.415 ns. The ECO's electrical pass had
+moved two sibling leaves of that branch (``clkbuf_4_4__f...`` by 78 um and ``clkbuf_4_0__f...``
+by 71 um) towards five slow clock pins each::
+
+   electrical margins: 10 register clock pins over 0.175 ns at slow, ...
+     moved clkbuf_4_4__f_clk_split_1_1_0_1_0_0_0_net from (1523.0, 1398.6) to (1527.9, 1320.7) um, towards 5 slow pins
+     moved clkbuf_4_0__f_clk_split_1_1_0_1_0_0_0_net from (1465.9, 1398.6) to (1459.4, 1327.7) um, towards 5 slow pins
+
+The moved leaves share their parent net with ``wait_valid``'s leaf, which did not move, so
+the 0.10 ns most likely comes from the parent's longer wire; the session that moved them
+timed them on the old wires. That is most of the 0.16 ns between the ECO's estimate and its
+extraction. The leaf of ``wait_valid`` after the ECO was not read. B-15m's ECO made
+the same move.
+
+The fix stage now repairs setup and hold once more on the ECO's own extraction (4b4b6f1).
+Sizing alone found no move: the path's slowest stages are cells at their largest size,
+``_130229_`` (``sg13g2_nand2_2``, eight loads, 0.67 ns) and ``_120934_``
+(``sg13g2_nand4_1``, 0.47 ns). With buffering allowed (165fd5e) the repair stopped::
+
+   [WARNING RSZ-0075] makeBufferedNet failed for driver _130229_/Y
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_121373_/Y' and net '_045987_' at grid (1350000, 471600): found route to 1 pins, expected 2
+
+With cloning and no buffering (94b02fd) it resized one cell and left -0.166 ns. Hold was
+repaired with 5 buffers. The fix stage's own route then read -0.188 ns.
+
+A-15b is the first routed, extracted layout of the head's RTL. It misses setup by 0.188 ns
+on 8 endpoints on the flow's extraction, so it cannot be signed off. ``make signoff`` on
+94b02fd was run on it as signoff-12 for the rest of the figures (next section).
+
+E-15: the ECO without leaf moves
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A copy of A-15b's build folder runs ``make eco`` on 94b02fd with the move of leaf clock
+buffers taken out of ``flow/eco_electrical.tcl`` (``runs/layout_15_no_move.patch``). Only
+the ECO and the fix stage run again. @E15@
