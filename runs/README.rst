@@ -927,10 +927,32 @@ fast_1p32V_m40C. A dash means the stage did not produce the figure.
      - 6d6447f to the route gate, 45d0a60 to the clock stage, 94b02fd for the ECO and the fix stage (make eco); A-15a's tree stage
      - fix stage, extracted
      - -0.188 (fix stage; ECO -0.166, clock stage -0.120, detailed route -0.056, route gate +0.019)
-     - @SO12_WNS@
+     - -0.188 (signoff-12)
      - -1.11 (8 endpoints)
      - +0.073 at fast (ECO -0.025)
      - 0
      - 0 router violations, 0 antenna violations
      - claim pick launched 0.10 ns later after the ECO moved two leaf buffers of its branch; no setup move left to sizing, buffering stopped with RSZ-0074
+     - layout_15.rst
+   * - signoff-12
+     - 94b02fd, the steps of make signoff side by side on A-15b
+     - SIGNOFF FAIL (slack, clocks, electrical, rebuilt); 26 checks passed
+     - -0.188
+     - -0.18841
+     - 8 endpoints, -1.108 in all
+     - +0.0726 at fast
+     - 0
+     - DRC, LVS and antennas pass
+     - IR 0.63% VDD, 1.28% VSS at 143.9 mW; port skew 0.746 ns; one clock gate at fanout 9; clk skew 1.661 ns, insertion 3.689 ns
+     - layout_15.rst
+   * - E-15
+     - 94b02fd with runs/layout_15_no_move.patch, ECO and fix stage on a copy of A-15b's build folder
+     - fix stage, extracted; no sign-off run
+     - -0.047 (ECO; the fix stage's +0.128 is false, 6 nets without wire)
+     - \-
+     - -0.07 (4 endpoints)
+     - +0.073 at fast
+     - 0
+     - \-
+     - no leaf clock buffer moved; claim pick launched at 3.426 ns against A-15b's 3.530 ns
      - layout_15.rst

@@ -329,4 +329,81 @@ E-15: the ECO without leaf moves
 
 A copy of A-15b's build folder runs ``make eco`` on 94b02fd with the move of leaf clock
 buffers taken out of ``flow/eco_electrical.tcl`` (``runs/layout_15_no_move.patch``). Only
-the ECO and the fix stage run again. @E15@
+the ECO and the fix stage run again. In the ECO the repair read the same -0.004 ns, and the
+electrical pass moved no clock buffer. Once routed and extracted the ECO came out at
+-0.047 ns on 4 endpoints (claim pick, ``read_op[27]``, launched at 3.426 ns), against
+A-15b's -0.166 ns, with hold +0.073 ns at fast and no pin over a limit.
+
+The fix stage found no move and changed no cell, yet its extraction read +0.128 ns. Its
+database has 6 nets without wire (``net32022``, ``net32024``, ``_088560_`` and three more),
+where the ECO's has none. Most likely the setup round's trial moves, undone, left those
+nets without their wires; the stage routes again only the nets of changed cells, so it
+skipped them, and the extraction timed them without wire. That +0.128 ns is false, and E-15's figure is the
+ECO's -0.047 ns. A-15b's fix stage has no net without wire. Neither the move change nor a
+mend of the fix stage is in the flow yet, and E-15 had no sign-off run.
+
+signoff-12: A-15b
+~~~~~~~~~~~~~~~~~
+
+The steps of ``make signoff`` were run on A-15b at 94b02fd in its build folder, side by
+side to save time: ``make handoff-check``, then ``signoff run signoff/usmac.toml -j 8
+--record`` started while the models were still being built, then ``make -k xcheck
+clock-check scan-check-final`` and ``make handoff``::
+
+   SIGNOFF FAIL usmac (not signed off): 26 passed; failed: slack, clocks, electrical, rebuilt; not applicable: frozen, levels, faults, record
+   FAIL  slack        35 of 36 items passed
+           fail setup/func/slow_1p08V_125C: -0.18841 ns (at least 0), u_flow_mgr.wait_valid$_DFF_PN0_/Q to u_flow_mgr.read_op[27]$_SDFFCE_PP0P_/D; 8 of 24750 endpoints miss, by 1.108 ns in all
+   FAIL  clocks       13 of 16 items passed
+           fail port_skew/func/slow_1p08V_125C/clk: 0.74569 ns (at most 0.5), u_grant_sched.timebase_sample[29]$_DFF_P_/CLK at 3.368, mean 2.622; 3 of 663 port registers over
+   FAIL  electrical   13 of 19 items passed
+           fail fanout/func/slow_1p08V_125C: 1 pins over; worst u_builder1.u_clock_gate.u_cell/GCLK 9 (at most 8)
+   ERROR rebuilt      1 of 2 items passed
+           error run: rebuilt.built: there is no file build/handoff/usmac_*.lib
+
+The rebuilt check ran before the models existed. Built afterwards, the LEF is byte for byte
+the committed one and the three models differ from Release 1.0's, as expected of a new
+layout; they are not committed, because A-15b is not handed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - A-15b (signoff-12)
+     - fix-1 (signoff-11)
+   * - setup at slow
+     - -0.188 ns (8 endpoints)
+     - +0.0105 ns
+   * - hold at fast
+     - +0.073 ns
+     - +0.0595 ns
+   * - IR drop VDD, VSS
+     - 0.63%, 1.28% at 143.9 mW
+     - 0.59%, 1.29% at 135.7 mW
+   * - register clock slew at typical
+     - 127.5 ps
+     - met
+   * - port register skew
+     - 0.746 ns at slow (3 registers over 0.5 ns)
+     - met
+   * - fanout
+     - 1 clock gate output at 9
+     - met
+   * - DRC, LVS, antennas, equivalence, rtl, gate-level benches
+     - pass
+     - pass
+   * - bench, coverage, mutants
+     - 16 of 16; 99.86% lines, 99.178% branches; 27 of 30, 19 of 20 control
+     - 16 of 16; 99.856%, 99.323%; 27 of 30, 20 of 20
+
+The own checks: XCHECK PASS, SCAN PASS (16 chains), and ``make clock-check`` CLOCKS FAIL
+with 4 targets missed (clk skew 1.661 ns and insertion 3.689 ns, ``cfg_clk`` skew 0.643 ns,
+bank 3 at -1.027 ns against the early-branch window; the ``cfg_clk`` balance passes at
+-0.042 ns). ``make handoff-check`` gave ABSTRACT PASS and MODEL PASS at all three corners,
+and ``make handoff`` wrote both modes' SDC from A-15b's ports tables (register means, slow:
+clk 2.5271 ns, ``cfg_clk`` 2.5193 ns). The written ``usmac_func.sdc`` loads without error
+in a plain OpenSTA session (``sta``) on the hand-off netlist with ``usmac_corner`` at slow,
+which has no sign-off helper.
+
+The clock gate with nine loads and the port register at 0.746 ns are new against fix-1 and
+were not read further in this round.
+
