@@ -9,339 +9,186 @@ burst ports to the upstream PHY. It is one flat block, `usmac`, in IHP SG13G2 at
 
 ![Routed layout](doc/usmac_layout.png)
 
-Routed layout of fix-1, the layout of Release 1.0 (tree 8's route, its ECO eco-11 and the fix
-stage; flow of commit cba8046, RTL of 2f8dc3b; `make doc-image` on that layout at commit
-0258bd0): banks in two mirrored columns facing their pin channels, grant tables along the
-north edge, the flow table above the link RAM in the centre strip, the crossbar below them,
-and the builders with all stream and burst pins along the south edge. The picture shows
-the cell area filled, since fill cells cover every free site. The IR maps of signoff-11 are
-`runs/fix_1_ir_VDD.png` and `runs/fix_1_ir_VSS.png`.
+Routed layout of A-15b, the layout of the head's RTL and flow (its fix stage; `make
+doc-image` on it at 94b02fd), not signed off: banks in two
+mirrored columns facing their pin channels, grant tables along the north edge, the flow
+table above the link RAM in the centre strip, the crossbar below them, and the builders
+with all stream and burst pins along the south edge. The picture shows the cell area
+filled, since fill cells cover every free site.
+
+## Status
+
+The block is **not signed off**, on the head of main or on Release 1.0.
+
+The head's RTL (the flow manager's continuation mend, the link RAM gate's enable from
+registers and the builder's release terms) has one routed layout, A-15b. It was built by
+`make eco` in one build folder whose stage hashes match the head's: the stages up to the
+tree stage in earlier runs of the same inputs, the global-route stage at 6d6447f, detailed
+routing and the clock stage at 56b6805, the ECO at 5003026 and the fix stage at 94b02fd
+(`runs/layout_15.rst`). It was not built by one `make signoff` from an empty folder. A-15b
+misses setup at the slow corner by 0.188 ns on 8 endpoints of the claim pick
+(`u_flow_mgr.read_op`) on the flow's extraction. Its sign-off run, signoff-12, ran the
+steps of `make signoff` at 94b02fd side by side and ended with SIGNOFF FAIL on setup,
+port register skew, one fanout and the rebuilt views, every other check of the command
+passing (`runs/layout_15.rst`).
+
+Release 1.0 (commit 0258bd0, layout fix-1) passes every check of the `signoff` command
+(signoff-11), but the project's own clock checks fail on it. Its hand-off views are the
+ones in `handoff/`, since A-15b is not signed off.
 
 ## Targets
 
-Release 1.0 of usmac is **not signed off**. `make signoff` on commit 0258bd0 (run
-signoff-11) gives SIGNOFF PASS on its layout fix-1, with every check of the `signoff` command
-passed or not applicable, but the project's own clock checks fail on it. `make clock-check`
-fails on clock skew, insertion, two banks' early branch and the `cfg_clk` balance, which
-sign-off does not judge, so `make signoff` exits with an error after its own checks (see
-What is closed and what is open). Fix-1 is tree 8's route (route-8), its ECO eco-11 and a
-fix stage after it (`make eco` with the flow of cba8046, `runs/eco_11.rst`). Each row names
-its run; where a row gives two layouts, fix-1's figure comes first.
-
-The head of main carries three RTL changes after Release 1.0: the flow manager's
-continuation mend (`runs/rtl_3.rst`), the link RAM gate's enable from registers (8066954,
-`runs/layout_13.rst`) and the builder's release terms formed side by side (47401c0,
-`runs/layout_14.rst`). It has **no routed layout** yet. A-15b, `make eco` on 6d6447f,
-passed the global-route gate at +0.019 ns setup and +0.030 ns hold, after the gate's new
-setup round, and was in detailed routing when this round landed (`runs/layout_15.rst`).
-B-15m, the earlier gate's stopped database taken on through the later stages as a
-measurement outside the flow's rule, ended at -0.445 ns. Its bench, coverage and mutant
-figures, from the function sign-off inside the CI dry run of 30da8e5 (seven of seven
-landing checks passed; the CI dry run of b312ccc passed seven of seven as well), are given
-in the rows below; every layout figure is fix-1's, on the RTL before these changes.
+Figures of A-15b come from signoff-12 and the flow's extraction of its fix stage; figures of
+Release 1.0 (fix-1) from signoff-11. Bench, coverage and mutant figures are the head's RTL,
+from signoff-12.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, workload run | 7 bytes/cycle at 8 staging entries (specification, Staging FIFO). Sign-off holds the stricter goal of 8.0. | 8.000 | signoff-11 |
-| Dispatch to first burst word, without contention | 12 cycles | 10 in the latency run (signoff-11, and `make sim` at 800bb31); 11 behind one zero-length grant (`make sim` at b853286) | signoff-11, `make sim` |
-| Continuation or poll answered | 18 cycles from the request (Interface, Burst ports) | head: at most 11 over fourteen runs; pause inside a segment 4, 7 and 13 cycles in the continuation case against 22 | `make sim` at 800bb31 |
-| Bench runs, RTL | all pass | 16 of 16 items (twelve runs); head: 16 of 16, and 14 of 14 `make sim` runs (at 47401c0) | signoff-11; head: `signoff run --only lock,design,bench,coverage,mutants` in the CI dry run of 30da8e5 |
-| Line and branch coverage | 90% | 99.856% and 99.323%; head: 99.860% and 99.178% (the link RAM wrapper's assertion adds a branch that no run takes, with `test_mode` high) | the same |
-| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, all 20 control mutants; head: 27 of 30, 19 of 20 control. The survivors are listed in `runs/bench_mutants.rst` | the same |
-| Bench runs, synthesised and final netlists | all pass | 24 of 24 items | signoff-11 |
-| Logic cells | 32,000 planned (corrected to 49,500) | 52,839 (112,904 synthesised standard cells less 60,065 synthesis buffers; 14 macros besides) | synthesis of route-7 and route-8 (the same RTL and synthesis) |
-| Outline | 1.6:1 at 50% starting utilisation, frozen | 3026.66 x 1891.66 um (5.725 mm2), 1.6:1 | signoff-11 |
-| Global-route overflow | 0 | 0 | route-8 |
-| Setup at slow, both modes | 0 ns | fix-1: met, +0.0105 ns (the flow's extraction +0.010 ns); eco-9: +0.0124 ns | signoff-11, signoff-9 |
-| Hold at slow, typical and fast, both modes | 0 ns | fix-1: met, +0.0595 ns at fast (the flow's extraction +0.059 ns); eco-9: +0.0561 ns | signoff-11, signoff-9 |
-| Slew, capacitance, fanout | Liberty and SDC limits | fix-1: no pin over any limit. Eco-9: 1 pin over capacitance (`place41645`, 320 fF against 300) | signoff-11, signoff-9 |
-| Static IR drop at the virus power | 1.6% (19.2 mV) | fix-1: 0.59% (7.08 mV) VDD, 1.29% (15.5 mV) VSS at 135.7 mW; eco-9: 0.59% VDD, 1.30% VSS at 135.7 mW | signoff-11, signoff-9 |
-| Clock skew, insertion | 0.6 ns, 3.0 ns | fix-1: 1.584 ns, 3.544 ns; 71e3691's flow after its ECO (not signed off): 1.446 ns, 3.257 ns; lowest routed on tree A, trial 4 after its ECO (not signed off): 1.101 ns, 3.102 ns; lowest on record, tree 4 (route-6): 0.763 ns, 2.745 ns | `make clock-check` on fix-1; `scripts/check_clocks.tcl` on the trial layouts (`runs/clock_2.rst`, `runs/route_6.rst`) |
-| Skew of the registers behind the ports | 0.5 ns | fix-1: met (sign-off's clocks group passes); eco-7: 0.544 ns (76 of 664 over) | signoff-11, signoff-7 |
-| Early macro clock | 0.6 to 1.0 ns ahead of the register mean | fix-1: flow table, link RAM and six banks 0.644 to 0.869 ns, bank 1 0.555 ns, bank 2 0.575 ns; eco-9: bank 2 0.572 ns, the rest in the window | `make clock-check` |
-| `cfg_clk` balanced to `clk` at the crossing registers | within 0.1 ns | fix-1: -0.175 ns; tree A routed before its ECO: +0.055 ns; 71e3691's flow after its ECO: +0.176 ns; trial 4 after its ECO: +0.053 ns | the same |
-| Register clock slew | 150 ps at typical | fix-1: met (sign-off's clocks group passes); eco-7: 9 pins over, worst 164.5 ps | signoff-11, signoff-7 |
-| Fill loop in one cycle | a word in every cycle that one is due | no bench run failed, so the assertion fired in none of the twelve runs | signoff-11 |
-| Scan shift through every chain | 16 chains shift | SCAN PASS on fix-1 | `make scan-check-final` in signoff-11's `make signoff` |
-| No unknown control output after reset | none | XCHECK PASS | `make xcheck` in signoff-11's `make signoff` |
-| DRC, LVS, antennas, equivalence, rtl check | clean | all pass on fix-1 (DRC on the kit's main rules) | signoff-11 |
-
-## Work towards Release 1.1
-
-Release 1.1 is to close the clock targets on the routed, extracted layout. The head of
-main is not signed off and has no routed layout (see Targets). Its flow is tree A (the builders' clock gates copied at the taps),
-a tree stage whose setup repair makes no buffering moves (e1fa909, after a chain of rebuffer
-cells on the mend's layout, `runs/layout_12.rst`), a route stage that reads the SDC again
-before its repair and whose `repair_design` buffers every net over 60% of the slew limit
-(4e023fb, `runs/layout_13.rst`) and whose gate runs a last setup round with buffering
-moves (1af2de0, `runs/layout_15.rst`), and a clock
-stage on the routed database before the timing ECO (`flow/eco_clock.tcl`): the copies for
-clock buffers over the fanout limit of 8 are made there and routed and extracted, so that
-the ECO's repairs read routed clock arrivals. Records: `runs/clock_1.rst` (trees A, B and
-C) and `runs/clock_2.rst` (the round before). Figures are the `make clock-check` measure (slow,
-from the port) and the flow's extraction.
-
-- 71e3691's layout, built in a build folder of its own whose base stages came from tree
-  A's build with stage hashes equal to 71e3691's, then `make eco` at 71e3691 (clock stage,
-  ECO, fix stage): clk skew 1.446 ns and insertion 3.257 ns against 0.6 and 3.0 ns; setup
-  -0.032 ns on two endpoints, hold +0.118 ns at slow and +0.081 ns at fast, one pin over
-  slew at fast; the `cfg_clk` balance (+0.176 ns), banks 1 to 6 and grant table 2 miss their windows. Hold,
-  which the clock 1 ECO trial left at -0.301 ns, is met. Not taken to sign-off.
-- `make signoff` from an empty build folder was started on 71e3691's flow and stopped in
-  detailed routing once the trial build above showed the setup miss; its global-route
-  gate read the same figures as tree A's build (setup -0.200 ns, hold +0.030 ns).
-- The clock skew pass of `flow/eco_clock_skew.tcl`, run ahead of the copies (225eecb),
-  routed to 1.235 ns with setup -0.315 ns and hold -0.496 ns, for three causes read
-  register by register; it is no longer sourced. A changed pass (`runs/clock_2_skew_trial.tcl` as committed in
-  5982594, with the ECO of 71e3691) on the clock stage's layout routed to 1.293 ns (trial 3; after the ECO, setup -0.075 ns)
-  and, with delay cells at early groups, to 1.105 ns and 3.109 ns with the `cfg_clk`
-  balance passing (+0.047 ns) and setup -0.136 ns, hold -0.234 ns before an ECO (trial 4).
-  The ECO on trial 4 ended at 1.101 ns and 3.102 ns with setup +0.028 ns and hold +0.086 ns
-  on the flow's extraction, 477 hold buffers against trial 2's 738, one pin over slew and
-  two port registers over 0.5 ns, banks 2 to 6 short of the early branch; no fix stage or
-  sign-off run on it. Neither pass is in the flow yet.
-- The lowest routed skew on record is tree 4's, 0.763 ns and 2.745 ns of insertion
-  (route-6's eco2 in `runs/route_6.rst`, a netlist of 10,763 `clk` registers then).
-- The design review of the changed clock plan is in `doc/design_review.rst` (K1 to K6);
-  K5, the `cfg_clk` balance against registers 1.2 mm apart, is open. The clock stage is
-  not yet in it.
-
-Release 1.0 stays buildable from its commit: `git checkout 0258bd0` and `make signoff` in an
-empty build folder rebuild fix-1 and its sign-off. On this machine that was run through
-global routing only (run X of `runs/layout_12.rst`), whose stage database and gate figures
-are route-8's.
-
-## Release 1.0
-
-Release 1.0 is commit 0258bd0 and the layout fix-1 that the flow builds from it.
-
-- Not signed off, because the project's own clock checks fail on fix-1 and `make signoff`
-  exits with an error. Every check of the `signoff` command passes, by `make signoff` on
-  0258bd0 (signoff-11, SIGNOFF PASS, recorded in `runs/signoff.csv`), and so do the release
-  bars by `signoff run signoff/usmac.toml --release` on the same layout (release-1, SIGNOFF
-  PASS, `runs/eco_11.rst`).
-- Open: the specification's clock targets that the project's own `make clock-check` judges
-  (clock skew 1.584 ns and insertion 3.544 ns against 0.6 and 3.0 ns; banks 1 and 2 at
-  0.555 and 0.575 ns ahead against an early-branch window of 0.6 to 1.0 ns; the `cfg_clk`
-  crossing registers 0.175 ns ahead against 0.1 ns). Five tree structures were routed or
-  judged for skew and insertion, and three layouts of two trees (eco-5, eco-7, eco-9) for
-  the early branch and the balance, each recorded in `runs/` with its figures and cause;
-  the tree stage's estimate of each register's arrival scatters by 0.15 to 0.19 ns from the
-  routed one (`runs/cts_6.rst`), more than the early branch and the balance miss by (0.025
-  to 0.075 ns), so a balance made in the tree stage cannot be relied on to land them. They
-  stand in `signoff/pending` as the project's own rows.
-- Hand-off views: `make handoff` builds the database, GDS, netlist, SPEF of three corners,
-  SDC of both modes, pin order, LEF abstract, three Liberty models and the IR report into
-  `build/handoff/`; `make handoff-check` builds and checks the abstract and models, and
-  `make handoff-copy` copies them into `handoff/` (committed in 9d427a8, ABSTRACT PASS,
-  MODEL PASS at all three corners). `doc/integration.rst` is the chip team's notes.
+| Throughput, workload run | 7 bytes/cycle at 8 staging entries (specification, Staging FIFO). Sign-off holds the stricter goal of 8.0. | 8 (head); fix-1: 8.000 | signoff-12, signoff-11 |
+| Dispatch to first burst word, without contention | 12 cycles | 10 cycles in the latency run | signoff-12 |
+| Continuation or poll answered | 18 cycles from the request (Interface, Burst ports) | at most 11 over fourteen runs; pause inside a segment 4, 7 and 13 cycles in the continuation case against 22 | `make sim` at 800bb31; the flow manager has not changed since, the link manager and the builder have (continuation figures of signoff-12's bench: 4, 7 and 13 cycles) |
+| Bench runs, RTL | all pass | 16 of 16 items (twelve runs) | signoff-12 |
+| Line and branch coverage | 90% | 99.86% and 99.178% (the link RAM wrapper's assertion adds a branch that no run takes, with `test_mode` high) | signoff-12 |
+| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 control. The survivors are listed in `runs/bench_mutants.rst` | signoff-12 |
+| Bench runs, synthesised and final netlists | all pass | 24 of 24 items | signoff-12 |
+| Logic cells | 32,000 planned (corrected to 49,500) | 54,344 logic cells (115,937 synthesised standard cells with the synthesis buffers; 14 macros besides) | signoff-12 |
+| Outline | 1.6:1 at 50% starting utilisation, frozen | 3026.66 x 1891.66 um (5.725 mm2), 1.6:1 | signoff-12 |
+| Global-route overflow | 0 | 0 | A-15b |
+| Setup at slow, both modes | 0 ns | A-15b: missed, -0.188 ns on 8 endpoints of the claim pick (the flow's extraction -0.188 ns); fix-1: +0.0105 ns | signoff-12, signoff-11 |
+| Hold at slow, typical and fast, both modes | 0 ns | A-15b: met, +0.073 ns at fast; fix-1: +0.0595 ns at fast | signoff-12, signoff-11 |
+| Slew, capacitance, fanout | Liberty and SDC limits | A-15b: one clock gate output, `u_builder1.u_clock_gate.u_cell/GCLK`, drives 9 loads against 8; fix-1: no pin over any limit | signoff-12, signoff-11 |
+| Static IR drop at the virus power | 1.6% (19.2 mV) | A-15b: 0.63% (7.56 mV) VDD, 1.28% (15.3 mV) VSS at 143.9 mW; fix-1: 0.59% VDD, 1.29% VSS at 135.7 mW | signoff-12, signoff-11 |
+| Clock skew, insertion | 0.6 ns, 3.0 ns | A-15b: 1.661 ns, 3.689 ns (`cfg_clk` skew 0.643 ns); fix-1: 1.584 ns, 3.544 ns | `make clock-check` on A-15b and on fix-1 |
+| Skew of the registers behind the ports | 0.5 ns | A-15b: 0.746 ns at slow, `u_grant_sched.timebase_sample[29]` (3 of 663 over); fix-1: met | signoff-12, signoff-11 |
+| Early macro clock | 0.6 to 1.0 ns ahead of the register mean | A-15b: bank 3 at 1.027 ns, the other banks, the link RAM and the flow table in the window; fix-1: banks 1 and 2 at 0.555 and 0.575 ns, the rest in the window | `make clock-check` |
+| `cfg_clk` balanced to `clk` at the crossing registers | within 0.1 ns | A-15b: -0.042 ns; fix-1: -0.175 ns | `make clock-check` |
+| Register clock slew | 150 ps at typical | A-15b: 127.5 ps; fix-1: met | signoff-12, signoff-11 |
+| Scan shift through every chain | 16 chains shift | A-15b: SCAN PASS; fix-1: SCAN PASS | `make scan-check-final` |
+| No unknown control output after reset | none | XCHECK PASS | `make xcheck` at 94b02fd |
+| DRC, LVS, antennas, equivalence, rtl check | clean | A-15b: all pass (DRC on the kit's main rules); fix-1: all pass (DRC on the kit's main rules) | signoff-12, signoff-11 |
 
 ## What is closed and what is open
 
-Closed in this round (commits 1af2de0 to the head; figures from `runs/layout_15.rst` and
-`runs/doc_2.rst`):
-- B-14h's gate stopped on eleven `u_flow_mgr.read_op` bits behind one net that global
-  routing had sent round the east end of the link RAM (3,622 um of guides for a half
-  perimeter of 882 um, 0.74 ns of wire), which the stage's sizing-only repair cannot mend.
-  The route gate now runs a setup round at zero margin with buffering moves before its
-  hold round (1af2de0) and repairs antennas once, after the last repair (6d6447f). On
-  B-14h's stopped database the round reached +0.012 ns with 10 buffers, hold unchanged;
-- B-15m, B-14h's stopped database taken on through detailed routing, the clock stage, the
-  ECO and the fix stage as a measurement outside the flow's rule, shows that the later
-  stages do not recover such a detour: -0.445 ns after the ECO, on the same net;
-- the global-route stage holds only the clock nets above the leaf buffers to Metal4 and
-  Metal5, since the router applies the clock layer range to clock nets that drive no
-  register; the leaf nets route like signal nets, mostly on Metal2 and Metal3
-  (specification, Clock tree);
-- Interface, Requests that meet, now gives the pauses that a shared bank, a held link RAM
-  read and port A's order add at the burst ports, and the specification gives 28 to 29
-  cycles, not 22, at a continuation boundary after a first claim of under 8 bytes
-  (`runs/doc_2.rst`, probe bench `runs/doc_2_probe.sv`).
+Closed on the head (records in `runs/`):
+- a continuation or poll is answered within 18 cycles, whatever first claims arrive; the
+  case of 600 header-only grants that kept one waiting for 2,402 cycles fails on the RTL
+  before the mend and passes after it (`runs/rtl_3.rst`, specification, Claims in dispatch
+  order and Flow manager pipeline; Interface, Burst ports);
+- the hand-off SDC of both modes stands alone: its budgets count from the final layout's
+  register means per corner, written as numbers, and the rule fails on any `source` line.
+  On A-15b the rule wrote both files from the real ports tables, and `usmac_func.sdc`
+  loads without error in a plain OpenSTA session;
+- the link RAM's clock gate takes its enable from registers (`runs/layout_13.rst`), and
+  builder 0's release terms are formed for both slot entries side by side
+  (`runs/layout_14.rst`); both are proved equal to the RTL before them apart from the
+  intended change;
+- the route gate repairs setup with buffering before its hold round and repairs antennas
+  once, after the last repair (`runs/layout_15.rst`), so the head's global-route stage
+  passes it (+0.019 ns);
+- the ECO's setup repair resizes only: its pin swaps were timed on the extraction made
+  before them and read B-15m's claim pick 0.45 ns faster than it came out once routed.
 
-Open from this round:
-- a layout with the mend: A-15b, `make eco` on 6d6447f on A-14g's tree stage, is the
-  first global-route stage of the head's RTL to pass the gate (setup +0.019 ns, hold
-  +0.030 ns, clk skew 1.960 ns there). Its detailed routing was still running when this
-  round landed, so no routed database, extraction, ECO, fix stage, sign-off run, hand-off
-  view or layout picture with the mend exists, and the hand-off SDC rule has run only on
-  made-up ports tables;
-- A-15a, the first run with the setup round, read +0.019 ns after the round and then
-  stopped in the gate's hold round with EST-0104 (inconsistent parasitics state) after
-  2 h 9 min, without a database; 6d6447f avoids the order that failed, but the cause inside
-  the tool was not found;
-- 40 of 2,668 leaf clock nets (163 registers) have a pin box over an SRAM; one of them
-  runs 885 um round bank 3 on Metal2 and Metal3. The tap bisection does not see the
-  macros;
-- the comments in `flow/clock_tree.tcl` and `flow/route_prepare.tcl` still say that every
-  clock net is held to Metal4 and Metal5. They stay until those stages change for another
-  reason, because a changed comment changes a stage's hash and A-15b was built from them;
-- B-15m's ECO read +0.073 ns after its repair and came out at -0.445 ns once routed and
-  extracted; the gap was not read;
+Open:
+- setup on A-15b, -0.188 ns on the claim pick (`signoff/pending`, `usmac:slack`). The ECO
+  moved two leaf clock buffers of the branch that launches `u_flow_mgr.wait_valid`, and the
+  branch came 0.10 ns later; sizing then found no move on the path, and buffering in the
+  fix stage stopped with RSZ-0074. A trial of the ECO without leaf moves, E-15, is in
+  `runs/layout_15.rst`: -0.047 ns after its ECO, not yet in the flow or signed off;
+- port register skew on A-15b, `u_grant_sched.timebase_sample[29]` 0.746 ns from the clk
+  mean at slow against 0.5 ns (`usmac:clocks`); the ECO's port-skew pass found no clock cell
+  to size;
+- fanout on A-15b, `u_builder1.u_clock_gate.u_cell/GCLK` at 9 loads against 8
+  (`usmac:electrical`); the clock stage copies only clock buffers over the limit, and which
+  stage hung the ninth load was not read;
+- the fix stage routes again only the nets of changed cells. On E-15 its setup round
+  changed no cell but left 6 nets without wire, and the extraction then read +0.128 ns
+  where the ECO read -0.047 ns. A-15b's fix stage has no such net, but the stage must route
+  every net without wire before it can be trusted again;
+- the hand-off views of the head: `handoff/` keeps Release 1.0's LEF and models, so the
+  command's rebuilt check fails on A-15b (`usmac:rebuilt` in `signoff/pending`);
+- the clock targets that the project's own `make clock-check` judges: clock skew and
+  insertion (`clock_skew`) and the early macro branch and the `cfg_clk` balance
+  (`early_macro_clock`), with A-15b's figures in `signoff/pending`. The latest registers
+  hang on leaf nets that span a macro (40 of 2,668 leaves on the tree stage), and the
+  tree-stage estimate misses a register group by a standard deviation of 0.113 ns
+  (`runs/clock_2.rst`);
+- the flow's multicycle on `scan_en` and `test_mode` rests on the integration notes' rule
+  for the chip, which no testbench assertion of this block checks;
+- three surviving mutants (`runs/bench_mutants.rst`), among them control mutant 95 in the
+  aging of continuations, which no run reaches.
+
+Noticed and left alone:
+- 534 signal nets of the head's global route have guides more than 300 um longer than their
+  half perimeter; the route gate's setup round buffers the worst of them but the congestion
+  behind them was not taken up;
+- A-15a's hold round stopped with EST-0104 (inconsistent parasitics state) when it followed
+  an antenna repair; the flow now avoids that order, and the cause inside the tool was not
+  found;
+- the comments in `flow/clock_tree.tcl` and `flow/route_prepare.tcl` say that every clock
+  net is held to Metal4 and Metal5, which holds only above the leaf buffers; they stay until
+  those stages change for another reason, because a changed comment changes a stage's hash;
 - the Interface gives no figure for the pause before the first payload word when the first
   claim brings under 8 bytes and a continuation brings the rest (28 to 29 cycles in
   `runs/doc_2.rst`);
-- the flow's multicycle on `scan_en` and `test_mode` still rests on the integration notes'
-  rule for the chip, which no testbench assertion of this block checks.
+- the Liberty models leave out the block's 5% derates, since `write_timing_model` does not
+  apply them (`doc/integration.rst` gives the optimism per port group);
+- the locked cell count (64,000) is twice the planned 32,000 of the requirements, and
+  `signoff/usmac.toml` keeps the bar at 1.5 times the corrected planned size instead.
 
-Closed in the round of layout 14 (commits 47401c0 to 748bcf0; figures from `runs/layout_14.rst`, `make
-sim` at 47401c0 and the CI dry run of 30da8e5):
-- builder 0's release arithmetic, A-13b's worst path at the route gate (-0.563 ns): the
-  release time, room and oversize test are formed for both slot entries and picked by the
-  promote, so no subtract follows the release decision. `runs/layout_14_equiv.sh` proves the
-  builder equal to 4c9315e's (2,679 signals) and fails on a copy with the pick swapped;
-- Interface, Burst ports: the pause before the first payload word for a first claim that is
-  walked, and with the free-list prefetch (a494867);
-- `scan_en` and `test_mode` are timed in the flow over four clk periods, since every
-  sign-off mode holds them and they change only at the shift rate or with the clocks
-  stopped (integration notes, Scan and test); at the core period they made the builders'
-  clock gates the worst endpoints (B-14b, -1.562 ns);
-- a macro clock gate placed over 700 um from its macro moves to its clock pin (bank 4's
-  gate lay 1,511 um away on 47401c0's placement and stopped the tree stage);
-- each bank's 64 read registers lie in two rows at its output pins (specification, Bank read
-  registers); A-14g met setup and hold at the tree stage (+0.015 and +0.031 ns), the first
-  tree stage of the round to do so;
-- the tree stage balances the clock tree on wires estimated on Metal4 and Metal5, while
-  global routing had laid the clock nets on every layer and round the banks on Metal2 and
-  Metal3, 0.6 ns later than estimated on one branch of bank 2. The clock nets are now held
-  to Metal4 and Metal5 in global routing (f665bab); on A-14g's placement, before repair,
-  hold misses fell from 700 to 196 and setup TNS from -405 to -308 ns.
+The runs table (`runs/README.rst`) lists every run that decided something, and each record
+gives its cause and figures.
 
-Open from that round:
-- a layout with the mend: no `make eco` on the head had passed the global-route gate. With
-  the clock nets held to Metal4 and Metal5, B-14h (the head's global-route stage on A-14g's
-  tree stage, which `make eco` on f665bab reproduced) stopped at the gate at -0.418 ns
-  against the floor of -0.350 ns, hold met (+0.030 ns), clk skew 1.960 ns. Its worst path
-  is the claim pick, `u_flow_mgr.wait_valid` to `u_flow_mgr.read_op[24]`, launched 1.07 ns
-  after its capture; 864 clk registers arrive after 3.3 ns, the latest bank 2's read
-  registers (4.23 ns), whose leaf nets run round the banks. The stage took about two hours
-  (`repair_design` 45 minutes, setup and hold repair 67 minutes). This round took it on
-  as B-15m (above);
-- the flow's multicycle on `scan_en` and `test_mode` (still open, above).
+## Release 1.0
 
-Closed in the round of the link RAM gate (commits 8066954 to f487803; figures from `make sim` at 8066954, the
-function sign-off in the CI dry run of 072f98b and `runs/layout_13.rst`):
-- the link RAM's clock gate took its enable from the port A arbitration and a compare on
-  the selected address, and was clocked on the early macro branch, which made it the worst
-  endpoint at the global-route gate on the mend's netlist (-1.229 ns). Its enable now comes
-  from registers and covers every request (a wrapper assertion checks it), and the
-  collision compares are made for every source side by side (specification, Link RAM
-  accesses). A yosys equivalence run proves every register and output of the link manager
-  equal to 1125389's apart from the gate's enable, and fails on a wrong copy
-  (`runs/layout_13_equiv.sh`);
-- the global-route step's `repair_design` left the claim pick's fanout nets at 1.5 to
-  2.1 ns of slew, which its sizing-only repair cannot mend; with a slew margin of 60% the
-  route gate moved from -1.905 to -0.563 ns on the head's flow (A-13a, A-13b).
+Release 1.0 is commit 0258bd0 and the layout fix-1 that `make signoff` builds from it in an
+empty build folder (tree 8's route, its ECO eco-11 and a fix stage, `runs/eco_11.rst`).
+`make signoff` on 0258bd0 (signoff-11) gives SIGNOFF PASS with every check of the command
+passed or not applicable, and `signoff run signoff/usmac.toml --release` on the same layout
+passes too (release-1). The project's own `make clock-check` fails on fix-1: clock skew
+1.584 ns and insertion 3.544 ns against 0.6 and 3.0 ns, banks 1 and 2 at 0.555 and
+0.575 ns ahead against an early-branch window of 0.6 to 1.0 ns, and the `cfg_clk` crossing
+registers 0.175 ns ahead against 0.1 ns. So `make signoff` exits with an error and the
+release is not signed off. `make handoff` built the views in `handoff/` from fix-1 (ABSTRACT
+PASS, MODEL PASS at all three corners), and `doc/integration.rst` carries fix-1's figures.
 
-Closed in the round of the continuation mend (commits 843d6ff to 1125389; figures from `make sim`, the function
-sign-off run on d24a1d4 and the records named):
-- a continuation or poll waited behind later first claims of its flow for as long as they
-  came (2,402 cycles behind 600 header-only grants): a continuation of a superseded segment
-  is now refused outside the pipeline, the others go round robin and ahead of first claims
-  once three have passed them, and each is answered within 18 cycles (specification, Claims
-  in dispatch order and Flow manager pipeline; Interface, Burst ports and Requests that
-  meet). The continuation case fails on the RTL before the mend and passes after it
-  (`runs/rtl_3.rst`); the Murphi pipeline model follows the new pick and its fault 9, the old
-  one, trips the bound (`model/protocol/README.rst`);
-- the hand-off SDC of both modes stands alone: its clock reference is written as the final
-  layout's register means per corner, and the rule fails on any `source` line
-  (`flow/handoff.mk`, integration notes, Hand-off views);
-- the documents' sentences that were false of the design and the figures that verification
-  needs (Interface, specification, integration notes and the statements above that Release
-  1.0 is not signed off).
+## Scripts of earlier trials
 
-Open from that round:
-- a layout with the mend (still open, see above): six `make eco` draws from an empty build folder, of the head's
-  flow and of Release 1.0's, stopped at the global-route gate between -1.046 and -2.988 ns
-  (`runs/layout_12.rst`). On the last two the worst endpoint is the link RAM's clock gate,
-  fed by a builder's descriptor request and clocked on the early branch. So there is no
-  sign-off run, no hand-off view and no clock figure of a layout with the mend, and the
-  hand-off SDC rule has run only on made-up ports tables;
-- control mutant 95 survives in the aging of continuations, which no run reaches
-  (`runs/bench_mutants.rst`);
-- `make model` was run with verifiers built for four threads, where `pipeline_two_flows`
-  took 839 s of its 1,200 s limit.
+The scripts and patches in `runs/` are kept beside their records and are not part of the
+build or CI. Each runs on the commit named.
 
-Closed in the round of Release 1.0 (commits 48d7fda to 0258bd0; figures from fix-1 and signoff-11):
-- the last electrical miss: the ECO's margin pass had no limit for SRAM outputs, since the
-  SRAM views give it on the bus; it now buffers every SRAM output over 87% of its 64 fF
-  (39 on eco-11), which mends eco-10's bank 7 `A_DOUT[54]` (64.96 fF);
-- a fix stage after the ECO (`flow/eco_fix.tcl`) sizes up each driver that the ECO's
-  extraction still reads over a limit and routes only its nets: on eco-11 one register,
-  `u_xbar.u_bank0.read_data[32]`, at 317 fF against 300 fF, whose route had changed in the
-  ECO's detailed route although the ECO left its cell and net as they were;
-- SIGNOFF PASS: signoff-11, `make signoff` on 0258bd0, setup +0.0105 ns, hold +0.0595 ns,
-  IR 1.29% VSS at 135.7 mW; XCHECK PASS, SCAN PASS, ABSTRACT PASS and MODEL PASS in the
-  same command; `usmac:electrical` is off the pending list;
-- the integration notes (`doc/integration.rst`) carry fix-1's figures: IR, clock arrivals
-  per corner, model optimism at the ports, views and open items.
-
-Closed in the rounds before (`runs/`): the fanout, register clock slew and port-skew misses
-(eco-9, signoff-9), the lock of unchanged cells through the ECO's detailed placement
-(eco-10), the rebuild of eco-7 on a new machine and sign-off's rebuilt check (signoff-8),
-hold and setup agreement between the flow and sign-off to the picosecond (eco-5), `make
-signoff` in one piece (signoff-6), the rebuild from committed files at 8 threads (eco-3),
-the ECO's clean detailed route and load splits (eco-4), the release gap case and its design
-review (`doc/design_review.rst`), the pair write strobe register, the correlation of global
-route with the extraction (`runs/rc_1.rst`), the global-route repair's `rebuffer` chains
-(`runs/route_8.rst`) and the one-round ECO recipe.
-
-Tried and not taken: a fanout guard in the tree stage's branch balance (route-9), which
-stopped at the route gate at -0.745 ns (`runs/route_9.rst`).
-
-Closed in the round before this one (commits 3577b87 to 7ef3d13; figures from the tree runs of
-`runs/clock_1.rst`, not from a sign-off run):
-- the register groups of fix-1 read per tap: the builders' gated taps spread over up to
-  820 x 681 um and 0.67 ns inside one group, and the tree-stage estimate misses each group
-  by -0.35 to +0.39 ns while a compact group stays within 0.004 ns (`runs/clock_1.rst`);
-- tree A's gate copies at the taps, with the route gate's per-pin arrival report;
-- the fix stage and the ECO share one session file (`flow/eco_session.tcl`), so `duplicates`
-  no longer lists D1 and D2, and an SRAM pin over a limit is given its own reason;
-- the global-route session read the clock tree stage's written SDC, whose port budgets
-  named registers that lay 0.52 ns from the clk mean once routed; the flow's SDC is now
-  read again before the repair (`flow/route_repair.tcl`).
-
-Closed in the round after it (commits 225eecb to aa0f23f; figures from the trial builds of
-`runs/clock_2.rst`, not from a sign-off run):
-- the ECO's blind clock: the copies for clock buffers over a fanout of 8 move from the ECO
-  into a clock stage of their own, routed and extracted before the ECO, and hold after the
-  ECO is met (+0.118 ns at slow, +0.081 ns at fast) where the clock 1 trial left -0.301 ns;
-- the clock skew pass's misreading, taken apart register by register: the copies after it,
-  the load that a move adds to its new net, and gated groups that it could not move.
-
-Open, each with its figure and cause in `signoff/pending` and `runs/`:
-- clock skew and insertion, `clock_skew`: 71e3691's flow 1.446 and 3.257 ns after its ECO;
-  trial 4's pass 1.101 and 3.102 ns after its ECO (setup and hold met on the flow's extraction); Release 1.0 (fix-1) 1.584 and 3.544 ns;
-- the early branch, `early_macro_clock`: 71e3691's flow has banks 1 to 6 and grant table 2
-  outside their windows and the `cfg_clk` balance at +0.176 ns; trial 4 after its ECO banks
-  2 to 6, with the balance passing; Release 1.0 banks 1 and 2 and the balance (-0.175 ns);
-- setup on 71e3691's flow: -0.032 ns after its ECO and fix stage, on two endpoints
-  (`u_ingress.write_bank[1]` to `u_builder2.request_tag[1]`, a data path of 8.148 ns), and
-  one pin over slew at fast; no sign-off run, and `make signoff` from an empty build folder
-  was stopped in detailed routing;
-- the latest registers hang on leaf buffers across a macro from them, which the tree
-  builder does not see, and the tree-stage estimate misses a group by a standard deviation
-  of 0.113 ns on tree A, so the tree is judged at global route, whose arrivals follow the
-  routed ones within 0.062 ns after a common offset;
-- the clock stage is not yet in the design review (`doc/design_review.rst`) or the
-  specification's Clock tree section;
-- the ECO's timing of edited nets: it times a new or rerouted net on its old wires or on
-  none, and its detailed route can lay untouched nets near its edits again (eco-11's
-  `read_data[32]`), which the fix stage mends only by sizing;
-- three surviving mutants, with their reasons in `runs/bench_mutants.rst`;
-- the tree stage's own repair still lays one 23-cell `rebuffer` chain in builder 1; taking
-  its buffering moves away as well (cts-9) left no chain but gated 0.044 ns worse.
-
-Noticed and not yet taken up: the capture registers of the bank read data sit far from
-their macros; grant table 3's write data lost 0.27 ns of hold on route-6 after the global-
-route stage's repair, for a reason not found; the Liberty models leave out the block's 5%
-derates, since `write_timing_model` does not apply them (`doc/integration.rst` gives the
-optimism per port group); at the fast corner, without the driving cell, the block's own hold
-slack with derates at `scan_in` is -0.004 ns (sign-off, with it, finds no miss); a full global route of the global-route stage's repaired
-database, in a session of its own, read about 1 ns worse than the stage's incremental
-route of the same placement (`runs/route_8.rst`, not looked into).
-
-The locked cell count (64,000) is twice the planned 32,000 of the requirements. We keep
-the bar at 1.5 times the corrected planned size in `signoff/usmac.toml` instead.
+| File | Purpose | Runs at commit | Record |
+|---|---|---|---|
+| clock_1_eco_probe.tcl | Replays the ECO's first steps and prints clock arrivals after each | fd6b51b (ECO of the tree A trial) on the tree A route of 888e378 | clock_1.rst |
+| clock_1_tree_b.patch | Tree B variant with taps of 256 registers | 888e378 (tree A) | clock_1.rst |
+| clock_1_tree_c.patch | Tree C variant with pair copies and upper-layer clock nets | 888e378 (tree A) | clock_1.rst |
+| clock_2_arrivals_probe.tcl | Writes every clock pin's arrival in the ECO session's measure | 888e378 (tree A route) and 225eecb (trial 1 route) | clock_2.rst |
+| clock_2_skew_trial.tcl | Changed clock skew pass of trials 3 and 4 | 71e3691 (clock stage of trial 2) | clock_2.rst |
+| clock_groups.py | Groups the clk registers by tap from clock_groups.tcl output | cba8046 (fix-1), against the route-8 tree stage of a2fa52c | clock_1.rst |
+| clock_groups.tcl | Writes each clock pin's arrival with its clock path | cba8046 (fix-1), against the route-8 tree stage of a2fa52c | clock_1.rst |
+| clock_path_probe.tcl | Prints the arrival at each cell of a clock path | a2fa52c, 866ce0c and cba8046 (route-8, eco-10 and fix-1) | clock_1.rst |
+| clock_slew_probe.tcl | Reads register clock pin slew at slow and typical | f5985b5 (route-8 base layout of the eco-7 rebuild) | eco_7_rebuild.rst |
+| cts_5_flow.patch | Tree 5 register bisection scripts, kept off the main line | cc89536 (route-6 placement and flow) | cts_5.rst |
+| cts_6_arrivals.tcl | Writes clock arrival and slew at every clock pin | e27a066 with cts_6_flow.patch, read against 7563a75 (tree 5) and e841d91 (eco-4), and later bb2c9e9 with cts_7_flow.patch | cts_6.rst, cts_7.rst |
+| cts_6_compare.py | Compares two arrival files over the clk registers | e27a066 with cts_6_flow.patch, read against 7563a75 (tree 5) and e841d91 (eco-4) | cts_6.rst |
+| cts_6_flow.patch | Tree 6 with smaller taps, local clock buffers and tap balance | e27a066 | cts_6.rst |
+| cts_7_flow.patch | Tree 5 with local clock buffers and fanout copies (tree 7) | bb2c9e9 | cts_7.rst |
+| doc_2_probe.sh | Builds and runs the burst port pause probe bench | 1af2de0 (RTL) | doc_2.rst |
+| doc_2_probe.sv | Probe testbench for pauses on the burst ports | 1af2de0 (RTL) | doc_2.rst |
+| doc_2_report.py | Prints the pause figures from the probe logs | 1af2de0 (RTL) | doc_2.rst |
+| eco_11_guard_probe.tcl | Checks the ECO's Liberty capacitance limit guard | Not stated (added in b02c775) | eco_11.rst |
+| eco_6_flow.patch | ECO with copies of the tree builder's roots | e27a066 (on route-7) | eco_6.rst |
+| eco_clock_skew_probe.tcl | Runs the ECO's clock skew pass alone on a routed database | cba8046 (fix-1), with the pass of fd6b51b | clock_1.rst |
+| layout_13_equiv.sh | Sequential equivalence of the link manager against a base commit | 8066954 against 1125389 | layout_13.rst |
+| layout_14_equiv.sh | Sequential equivalence of the builder against a base commit | 47401c0 against 4c9315e | layout_14.rst |
+| layout_15_resize_probe.tcl | Checks whether a resized driver keeps its extracted wire | 748bcf0 (clock stage of B-15m) | layout_15.rst |
+| layout_15_swap_probe.tcl | The ECO's sizing and pin-swap repair alone | 748bcf0 (clock stage of B-15m) | layout_15.rst |
+| layout_15_no_move.patch | The ECO without moves of leaf clock buffers (E-15) | 94b02fd, on A-15b's clock stage | layout_15.rst |
+| port_skew_probe.tcl | Port register clock arrivals against the mean of all clk registers | d00a31b (route-8 rebuild) | eco_8.rst |
+| route_8_chains.tcl | Walks and counts the rebuffer chains of a database | 1fd6445 (probe database after the repair) | route_8.rst |
+| route_8_dump.tcl | Dumps instances and connections for a database comparison | a2fa52c (tree 8 stage against the flow's own stage) | route_8.rst |
+| route_8_probe.tcl | Reports timing at each step of the global-route repair | 1fd6445 (tree 7 tree stage) | route_8.rst |
+| route_8_probe_post.tcl | Last report of the route 8 probe before the route gate | 1fd6445 (tree 7 tree stage) | route_8.rst |
+| slot_two_entries.patch | Two-entry grant slot trial branch | 18d126b (merge base of the branch) | rtl_2.rst |
 
 ## RTL freeze
 
@@ -361,9 +208,9 @@ Changes after the freeze, each for a report (`runs/rtl_2.rst`, `runs/rtl_3.rst`)
 | 30bd175 | surviving mutant in the intake's second grant entry | bench only: six grants a channel in the latency run | none |
 | a5fd003 | design review G1 and G2: release gap of 16 cycles against 12; slot registers placed in the north | two-entry grant slot, a register at each end of the dispatch report, release registers held in the builders' bands | 52,853 logic cells, 11,756 registers (with 2f8dc3b) |
 | 2f8dc3b | route-6's worst extracted path: the pair write enable compared at the far end of the die | the ingress registers the pair write strobe | 4 registers more |
-| 843d6ff | a continuation waited 2,402 cycles behind 600 later first claims of its flow (`runs/rtl_3.rst`) | continuations of a superseded segment refused outside the pipeline; the others round robin, and ahead of first claims once three have passed them | see the layout below |
-| 8066954 | the link RAM's clock gate, on the early macro branch, was the worst endpoint at the global-route gate on the mend's netlist (-1.229 ns, `runs/layout_13.rst`) | the gate's enable from registers, covering every request | no routed layout yet |
-| 47401c0 | A-13b's worst path at the global-route gate ran through two 24-bit subtracts in series in builder 0's release (-0.563 ns, `runs/layout_14.rst`) | release time, room and oversize test formed for both slot entries and picked by the promote; proved equal to 4c9315e's builder by `runs/layout_14_equiv.sh` | no routed layout yet |
+| 843d6ff | a continuation waited 2,402 cycles behind 600 later first claims of its flow (`runs/rtl_3.rst`) | continuations of a superseded segment refused outside the pipeline; the others round robin, and ahead of first claims once three have passed them | A-15b: 54,344 logic cells |
+| 8066954 | the link RAM's clock gate, on the early macro branch, was the worst endpoint at the global-route gate on the mend's netlist (-1.229 ns, `runs/layout_13.rst`) | the gate's enable from registers, covering every request | A-15b (with 843d6ff) |
+| 47401c0 | A-13b's worst path at the global-route gate ran through two 24-bit subtracts in series in builder 0's release (-0.563 ns, `runs/layout_14.rst`) | release time, room and oversize test formed for both slot entries and picked by the promote; proved equal to 4c9315e's builder by `runs/layout_14_equiv.sh` | A-15b (with 843d6ff) |
 
 ## Use
 
