@@ -924,7 +924,7 @@ fast_1p32V_m40C. A dash means the stage did not produce the figure.
      - worst still the claim pick's detoured net; clk skew 1.694 ns, insertion 3.754 ns
      - layout_15.rst
    * - A-15b
-     - 6d6447f to the route gate, 45d0a60 to the clock stage, 94b02fd for the ECO and the fix stage (make eco); A-15a's tree stage
+     - 6d6447f to the route gate, 56b6805 to the clock stage, 5003026 for the ECO and 94b02fd for the fix stage (make eco); A-15a's tree stage
      - fix stage, extracted
      - -0.188 (fix stage; ECO -0.166, clock stage -0.120, detailed route -0.056, route gate +0.019)
      - -0.188 (signoff-12)

@@ -264,8 +264,8 @@ The stage took 1 h 59 min. The gate read::
 
 It is the first global-route stage of the head's RTL to pass the gate. Its detailed routing
 was stopped at the end of the last round and started again from the stage's database in
-this one (``make eco`` in the same build folder, at 45d0a60, whose stage hashes are
-6d6447f's). The later stages ran as follows, each figure from the stage's own extraction
+this one (``make eco`` in the same build folder at 56b6805, whose stage hashes are
+6d6447f's; the ECO ran at 5003026 and the fix stage at 94b02fd). The later stages ran as follows, each figure from the stage's own extraction
 (``6_final_timing.txt``, slow setup and fast hold):
 
 .. list-table::
