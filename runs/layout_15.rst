@@ -306,8 +306,8 @@ by 71 um) towards five slow clock pins each::
 The moved leaves share their parent net with ``wait_valid``'s leaf, which did not move, so
 the 0.10 ns most likely comes from the parent's longer wire; the session that moved them
 timed them on the old wires. That is most of the 0.16 ns between the ECO's estimate and its
-extraction. The leaf of ``wait_valid`` after the ECO was not read. B-15m's ECO made
-the same move.
+extraction. The leaf of ``wait_valid`` after the ECO was not read. B-15m's ECO moved
+``clkbuf_4_4__f...`` the same way.
 
 The fix stage now repairs setup and hold once more on the ECO's own extraction (4b4b6f1).
 Sizing alone found no move: the path's slowest stages are cells at their largest size,
@@ -321,8 +321,8 @@ With cloning and no buffering (94b02fd) it resized one cell and left -0.166 ns. 
 repaired with 5 buffers. The fix stage's own route then read -0.188 ns.
 
 A-15b is the first routed, extracted layout of the head's RTL. It misses setup by 0.188 ns
-on 8 endpoints on the flow's extraction, so it cannot be signed off. ``make signoff`` on
-94b02fd was run on it as signoff-12 for the rest of the figures (next section).
+on 8 endpoints on the flow's extraction, so it cannot be signed off. The steps of ``make
+signoff`` at 94b02fd were run on it as signoff-12 for the rest of the figures (below).
 
 E-15: the ECO without leaf moves
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
