@@ -404,6 +404,13 @@ clk 2.5271 ns, ``cfg_clk`` 2.5193 ns). The written ``usmac_func.sdc`` loads with
 in a plain OpenSTA session (``sta``) on the hand-off netlist with ``usmac_corner`` at slow,
 which has no sign-off helper.
 
-The clock gate with nine loads and the port register at 0.746 ns are new against fix-1 and
-were not read further in this round.
+The clock gate with nine loads and the port register at 0.746 ns are new against fix-1.
+The clock stage's fanout copies take only drivers of ``sg13g2_buf_*`` cells
+(``usmac_clock_fanout_split`` in ``flow/clock_local.tcl``), so a clock gate's output over the
+limit is left as it is; which stage hung the ninth load was not read. The ECO's port-skew
+pass on A-15b read::
+
+   port skew: 667 port registers, clk mean 2.617 ns; worst offset 0.637 ns and 4 over 0.5 ns before, 0.637 ns and 4 after; 0 cells sized, 16 kept
+
+so it found no clock cell left to size for those registers.
 
